@@ -1,0 +1,224 @@
+`default_nettype none
+
+module table_manager #(
+    parameter int ENTRIES = clu_pkg::CLUSTERS_PER_BANK
+) (
+    input  logic               clk,
+    input  logic               reset,
+
+    // bank state
+    input  logic [3:0]         bank_close_any,
+    input  logic [15:0]        bank_close_index,
+    input  logic [3:0]         bank_any_valid,
+    input  logic [79:0]        bank_entry_time,
+    input  logic [80*ENTRIES-1:0] bank_last_times,
+
+    // lapse
+    input  logic [7:0]         window,
+    input  logic               phase_write,
+    input  logic [1:0]         release_sensor,
+    input  logic [15:0]        release_tag,
+    input  logic               issued_valid,
+    input  logic [15:0]        issued_tag,
+    output logic [ENTRIES-1:0] lapse,
+    output logic [3:0]         sweep_select,
+
+    // close reads
+    output logic               close_candidate_valid,
+    output logic [1:0]         close_candidate_sensor,
+    output logic [3:0]         close_candidate_index,
+    input  logic               close_load,
+    input  logic [1:0]         close_sensor,
+    input  logic [63:0]        close_sums,
+    input  logic [63:0]        close_meta,
+    output logic               close_busy,
+
+    // flush
+    input  logic               flush_issue,
+    output logic               flush_hold,
+
+    // forced close
+    input  logic               full_request,
+    input  logic [1:0]         full_sensor,
+    output logic               scan_busy,
+    output logic [ENTRIES-1:0] scan_entry,
+    output logic [3:0]         force_select,
+    output logic [3:0]         force_index,
+
+    // centroid unit
+    output logic               cl_valid,
+    input  logic               cl_ready,
+    output logic [1:0]         cl_sensor,
+    output logic [63:0]        cl_sums,
+    output logic [63:0]        cl_meta,
+
+    // status and counters
+    input  logic               engine_idle,
+    output logic               forced_close,
+    output logic               closed,
+    output logic               clusters_empty
+);
+
+    localparam logic [3:0] LAST_ENTRY = 4'(ENTRIES - 1);
+
+    function automatic logic precedes(input logic [19:0] first, input logic [19:0] second);
+        return 1'((first - second) >> 19);
+    endfunction
+
+    // one lapse unit judges the bank of the hit about to enter e1 in the write cycle, and sweeps the banks in turn
+    // with the release time of the last hit issued in the read cycle
+    // the sweep may mark an entry late, which is harmless because the release time never steps back between flushes
+    logic [1:0]            sweep_bank;
+    logic [1:0]            lapse_bank;
+    logic [15:0]           lapse_tag;
+    logic [20*ENTRIES-1:0] lapse_times;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            sweep_bank <= 2'd0;
+        end else if (!phase_write) begin
+            sweep_bank <= sweep_bank + 2'd1;
+        end
+    end
+
+    assign lapse_bank = phase_write ? release_sensor : sweep_bank;
+    assign lapse_tag = phase_write ? release_tag : issued_tag;
+    assign lapse_times = bank_last_times[20*ENTRIES*lapse_bank +: 20*ENTRIES];
+
+    always_comb begin
+        for (int i = 0; i < ENTRIES; i++) begin
+            logic [19:0] age;
+            age = {lapse_tag, 4'd0} - lapse_times[20*i +: 20];
+            lapse[i] = ~age[19] & ((|age[18:8]) | (age[7:0] > window));
+        end
+    end
+
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            sweep_select[b] = ~phase_write & issued_valid & (sweep_bank == 2'(b));
+        end
+    end
+
+    // close candidate, lowest bank first
+    logic       next_valid;
+    logic [1:0] next_sensor;
+    logic [3:0] next_index;
+
+    always_comb begin
+        next_valid = 1'b0;
+        next_sensor = 2'd0;
+        next_index = 4'd0;
+        for (int b = 3; b >= 0; b--) begin
+            if (bank_close_any[b]) begin
+                next_valid = 1'b1;
+                next_sensor = 2'(b);
+                next_index = bank_close_index[4*b +: 4];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            close_candidate_valid <= 1'b0;
+        end else begin
+            close_candidate_valid <= next_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        close_candidate_sensor <= next_sensor;
+        close_candidate_index <= next_index;
+    end
+
+    // flush holds new hits until every entry has been read out
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            flush_hold <= 1'b0;
+        end else if (flush_issue) begin
+            flush_hold <= 1'b1;
+        end else if (!(|bank_any_valid)) begin
+            flush_hold <= 1'b0;
+        end
+    end
+
+    // oldest entry of a full bank, one entry per cycle
+    logic        scanning;
+    logic        force_pending;
+    logic [1:0]  scan_sensor;
+    logic [3:0]  scan_count;
+    logic [19:0] scan_time;
+    logic [19:0] oldest_time;
+    logic [3:0]  oldest_index;
+
+    assign scan_time = bank_entry_time[20*scan_sensor +: 20];
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            scanning <= 1'b0;
+            force_pending <= 1'b0;
+        end else if (full_request) begin
+            scanning <= 1'b1;
+        end else if (scanning && scan_count == LAST_ENTRY) begin
+            scanning <= 1'b0;
+            force_pending <= 1'b1;
+        end else begin
+            force_pending <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (full_request) begin
+            scan_sensor <= full_sensor;
+            scan_count <= 4'd0;
+        end else if (scanning) begin
+            scan_count <= scan_count + 4'd1;
+        end
+        if (scanning && (scan_count == 4'd0 || precedes(scan_time, oldest_time))) begin
+            oldest_time <= scan_time;
+            oldest_index <= scan_count;
+        end
+    end
+
+    always_comb begin
+        for (int i = 0; i < ENTRIES; i++) begin
+            scan_entry[i] = scanning & (scan_count == 4'(i));
+        end
+    end
+
+    assign scan_busy = scanning | force_pending;
+    assign force_select = force_pending ? 4'(1 << scan_sensor) : 4'd0;
+    assign force_index = oldest_index;
+    assign forced_close = force_pending;
+
+    // hand-off register
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            cl_valid <= 1'b0;
+        end else if (close_load) begin
+            cl_valid <= 1'b1;
+        end else if (cl_ready) begin
+            cl_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (close_load) begin
+            cl_sensor <= close_sensor;
+            cl_sums <= close_sums;
+            cl_meta <= close_meta;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset) begin
+            assert (!(close_load && cl_valid));
+        end
+    end
+
+    assign close_busy = cl_valid;
+    assign closed = cl_valid & cl_ready;
+    assign clusters_empty = ~(|bank_any_valid) & ~cl_valid & engine_idle & ~flush_hold & ~scan_busy;
+
+endmodule
+
+`default_nettype wire
