@@ -1,5 +1,3 @@
-`default_nettype none
-
 module cluster_bank #(
     parameter int ENTRIES = clu_pkg::CLUSTERS_PER_BANK
 ) (

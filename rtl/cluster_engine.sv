@@ -1,5 +1,3 @@
-`default_nettype none
-
 module cluster_engine (
     input  logic        clk,
     input  logic        reset,
