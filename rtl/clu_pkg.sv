@@ -1,7 +1,7 @@
 package clu_pkg;
 
     // sizing
-    localparam int CLUSTERS_PER_BANK = 12;
+    localparam int CLUSTERS_PER_BANK = 8;
     localparam int SENSORS = 4;
     localparam int MAX_CLUSTER_HITS = 31;
 
