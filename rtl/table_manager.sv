@@ -141,10 +141,14 @@ module table_manager #(
 
     // oldest entry of a full bank, one entry per cycle
     logic        scanning;
+    logic        scan_done;
     logic        force_pending;
     logic [1:0]  scan_sensor;
     logic [3:0]  scan_count;
     logic [19:0] scan_time;
+    logic        compare_valid;
+    logic [3:0]  compare_index;
+    logic [19:0] compare_time;
     logic [19:0] oldest_time;
     logic [3:0]  oldest_index;
 
@@ -153,11 +157,15 @@ module table_manager #(
     always_ff @(posedge clk) begin
         if (reset) begin
             scanning <= 1'b0;
+            scan_done <= 1'b0;
             force_pending <= 1'b0;
         end else if (full_request) begin
             scanning <= 1'b1;
         end else if (scanning && scan_count == LAST_ENTRY) begin
             scanning <= 1'b0;
+            scan_done <= 1'b1;
+        end else if (scan_done) begin
+            scan_done <= 1'b0;
             force_pending <= 1'b1;
         end else begin
             force_pending <= 1'b0;
@@ -171,9 +179,17 @@ module table_manager #(
         end else if (scanning) begin
             scan_count <= scan_count + 4'd1;
         end
-        if (scanning && (scan_count == 4'd0 || precedes(scan_time, oldest_time))) begin
-            oldest_time <= scan_time;
-            oldest_index <= scan_count;
+    end
+
+    // the scanned time is registered before the compare, to keep the bank read mux and the
+    // 20-bit compare out of one cycle
+    always_ff @(posedge clk) begin
+        compare_valid <= scanning && !reset;
+        compare_index <= scan_count;
+        compare_time <= scan_time;
+        if (compare_valid && (compare_index == 4'd0 || precedes(compare_time, oldest_time))) begin
+            oldest_time <= compare_time;
+            oldest_index <= compare_index;
         end
     end
 
@@ -183,7 +199,7 @@ module table_manager #(
         end
     end
 
-    assign scan_busy = scanning | force_pending;
+    assign scan_busy = scanning | scan_done | force_pending;
     assign force_select = force_pending ? 4'(1 << scan_sensor) : 4'd0;
     assign force_index = oldest_index;
     assign forced_close = force_pending;
