@@ -184,7 +184,8 @@ module time_sorter
 
     // flush requests
     assign idle_reached = idle_count[19:4] >= idle_flush;
-    assign flush_event = flush_request || idle_fire;
+    // a flush waits until the previous marker has left, so two flush intervals never share one marker
+    assign flush_event = (flush_request || idle_fire) && !flush_pending;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -193,13 +194,23 @@ module time_sorter
             idle_count <= '0;
             hit_seen <= 1'b0;
         end else begin
-            flush_request <= flush_command;
-            idle_fire <= idle_reached && idle_flush != 16'd0 && hit_seen && !flush_event;
+            if (flush_command)
+                flush_request <= 1'b1;
+            else if (flush_event)
+                flush_request <= 1'b0;
+
+            if (flush_event)
+                idle_fire <= 1'b0;
+            else if (idle_reached && idle_flush != 16'd0 && hit_seen)
+                idle_fire <= 1'b1;
+
             if (!fifo_empty || flush_event)
                 idle_count <= '0;
             else if (!idle_reached)
                 idle_count <= idle_count + 20'd1;
-            if (accept)
+
+            // a hit counts once it is filed, so one held back across a flush still earns an idle flush
+            if (file_write)
                 hit_seen <= 1'b1;
             else if (flush_event)
                 hit_seen <= 1'b0;
