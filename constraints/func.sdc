@@ -26,7 +26,7 @@ set tx_outputs [get_ports {tx_frame tx_data[*]}]
 set_output_delay -clock tx_clk -max 7.0 $tx_outputs
 set_output_delay -clock tx_clk -min 0.0 $tx_outputs
 
-# the pad registers change only on the clk edge at which tx_clk falls (assertion tx_launch_on_fall in link_tx),
+# the pad registers change only on the clk edge at which tx_clk falls (checked at the pins by the testbench's tx monitor in every run),
 # so the hold check skips the clk edge that raises tx_clk, at which nothing is launched, and takes the next one
 set_multicycle_path -hold 1 -start -from [get_clocks clk] -to $tx_outputs
 

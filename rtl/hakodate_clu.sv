@@ -91,29 +91,29 @@ module hakodate_clu (
     pad_output u_pad_spi_miso (.core (spi_miso_core), .pad (spi_miso));
 
     // supplies
-    // supply pins are left open here and joined by the pad ring and power grid scripts
-    (* keep *) sg13g2_IOPadVdd u_pad_vdd_0 (.iovdd (), .iovss (), .vdd (), .vss ());
-    (* keep *) sg13g2_IOPadVdd u_pad_vdd_1 (.iovdd (), .iovss (), .vdd (), .vss ());
-    (* keep *) sg13g2_IOPadVdd u_pad_vdd_2 (.iovdd (), .iovss (), .vdd (), .vss ());
-    (* keep *) sg13g2_IOPadVdd u_pad_vdd_3 (.iovdd (), .iovss (), .vdd (), .vss ());
-    (* keep *) sg13g2_IOPadVdd u_pad_vdd_4 (.iovdd (), .iovss (), .vdd (), .vss ());
-    (* keep *) sg13g2_IOPadVdd u_pad_vdd_5 (.iovdd (), .iovss (), .vdd (), .vss ());
-    (* keep *) sg13g2_IOPadVss u_pad_vss_0 (.iovdd (), .iovss (), .vdd (), .vss ());
-    (* keep *) sg13g2_IOPadVss u_pad_vss_1 (.iovdd (), .iovss (), .vdd (), .vss ());
-    (* keep *) sg13g2_IOPadVss u_pad_vss_2 (.iovdd (), .iovss (), .vdd (), .vss ());
-    (* keep *) sg13g2_IOPadVss u_pad_vss_3 (.iovdd (), .iovss (), .vdd (), .vss ());
-    (* keep *) sg13g2_IOPadVss u_pad_vss_4 (.iovdd (), .iovss (), .vdd (), .vss ());
-    (* keep *) sg13g2_IOPadVss u_pad_vss_5 (.iovdd (), .iovss (), .vdd (), .vss ());
-    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_0 (.iovdd (), .iovss (), .vdd (), .vss ());
-    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_1 (.iovdd (), .iovss (), .vdd (), .vss ());
-    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_2 (.iovdd (), .iovss (), .vdd (), .vss ());
-    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_3 (.iovdd (), .iovss (), .vdd (), .vss ());
-    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_4 (.iovdd (), .iovss (), .vdd (), .vss ());
-    (* keep *) sg13g2_IOPadIOVss u_pad_iovss_0 (.iovdd (), .iovss (), .vdd (), .vss ());
-    (* keep *) sg13g2_IOPadIOVss u_pad_iovss_1 (.iovdd (), .iovss (), .vdd (), .vss ());
-    (* keep *) sg13g2_IOPadIOVss u_pad_iovss_2 (.iovdd (), .iovss (), .vdd (), .vss ());
-    (* keep *) sg13g2_IOPadIOVss u_pad_iovss_3 (.iovdd (), .iovss (), .vdd (), .vss ());
-    (* keep *) sg13g2_IOPadIOVss u_pad_iovss_4 (.iovdd (), .iovss (), .vdd (), .vss ());
+    // supply pins have no port in the cell views that simulation reads, and the flow joins them
+    (* keep *) sg13g2_IOPadVdd u_pad_vdd_0 ();
+    (* keep *) sg13g2_IOPadVdd u_pad_vdd_1 ();
+    (* keep *) sg13g2_IOPadVdd u_pad_vdd_2 ();
+    (* keep *) sg13g2_IOPadVdd u_pad_vdd_3 ();
+    (* keep *) sg13g2_IOPadVdd u_pad_vdd_4 ();
+    (* keep *) sg13g2_IOPadVdd u_pad_vdd_5 ();
+    (* keep *) sg13g2_IOPadVss u_pad_vss_0 ();
+    (* keep *) sg13g2_IOPadVss u_pad_vss_1 ();
+    (* keep *) sg13g2_IOPadVss u_pad_vss_2 ();
+    (* keep *) sg13g2_IOPadVss u_pad_vss_3 ();
+    (* keep *) sg13g2_IOPadVss u_pad_vss_4 ();
+    (* keep *) sg13g2_IOPadVss u_pad_vss_5 ();
+    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_0 ();
+    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_1 ();
+    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_2 ();
+    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_3 ();
+    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_4 ();
+    (* keep *) sg13g2_IOPadIOVss u_pad_iovss_0 ();
+    (* keep *) sg13g2_IOPadIOVss u_pad_iovss_1 ();
+    (* keep *) sg13g2_IOPadIOVss u_pad_iovss_2 ();
+    (* keep *) sg13g2_IOPadIOVss u_pad_iovss_3 ();
+    (* keep *) sg13g2_IOPadIOVss u_pad_iovss_4 ();
 
     clu_core u_core (
         .clk       (clk_core),

@@ -76,11 +76,4 @@ module link_tx (
             record_sent <= launch && beats_left == 2'd1;
     end
 
-    // backs the multicycle hold exception between the tx data registers and the forwarded clock
-    tx_launch_on_fall: assert property (
-        @(posedge clk) disable iff (core_reset !== 1'b0)
-        ($past(tx_clock_divider) && !tx_clock_divider)
-            || (tx_data == $past(tx_data) && tx_frame == $past(tx_frame))
-    );
-
 endmodule
