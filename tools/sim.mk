@@ -1,0 +1,68 @@
+POPPY ?= poppy
+VERILATOR ?= verilator
+BENCH_THREADS ?= 4
+BENCH_SEED ?= 1
+BENCH_PERIOD_NS = 8.695
+BENCH_BUILD = build/bench
+BENCH_TESTS = workload random sorter cluster queue_full reset_soft reset_rst spi bist
+
+BENCH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_MODELS = $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(BENCH_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+               $(addprefix $(BENCH_KIT)/sg13g2_sram/verilog/, \
+               RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+
+# the design's file list, package first
+BENCH_RTL = $(or $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null), \
+                 rtl/clu_pkg.sv $(sort $(filter-out rtl/clu_pkg.sv,$(wildcard rtl/*.sv))))
+BENCH_FILES = model/clu_ref_pkg.sv $(sort $(wildcard tb/*.sv))
+
+# the simulator, four states
+# poppy_run NAME PLUSARGS OPTIONS: pass on BENCH PASS with exit 0
+define poppy_run
+	@mkdir -p $(BENCH_BUILD)/poppy/$(1)
+	cd $(BENCH_BUILD)/poppy/$(1) && $(POPPY) sim --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) \
+	  -nospecify -DFUNCTIONAL --timescale 1ns/1ps --seed $(BENCH_SEED) $(3) \
+	  $(BENCH_MODELS) $(abspath $(BENCH_RTL) $(BENCH_FILES)) --top hakodate_clu_tb \
+	  $(2) +period_ns=$(BENCH_PERIOD_NS) > sim.log 2>&1; status=$$?; \
+	  grep -E '^ERROR|^FIGURE|^BENCH|^    ' sim.log | head -40; \
+	  test $$status -eq 0 && grep -qx 'BENCH PASS' sim.log && ! grep -q 'BENCH FAIL' sim.log
+endef
+
+.PHONY: sim-all sim-random-start vsim-all vsim-random-start
+
+sim-all: $(addprefix sim-,$(BENCH_TESTS)) sim-random-start
+
+sim-%:
+	$(call poppy_run,$*,+test=$*,)
+
+# rst_n at its minimum length from a random start state
+sim-random-start:
+	$(call poppy_run,random_start,+test=reset_rst,--two-state=random:$(BENCH_SEED) --two-state-module hakodate_clu)
+
+# Verilator, built as the sign-off bench builds it
+BENCH_VERILATOR = $(BENCH_BUILD)/verilator/Vhakodate_clu_tb
+
+$(BENCH_VERILATOR): $(BENCH_RTL) $(BENCH_FILES)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN --timescale 1ns/1ps -DFUNCTIONAL \
+	  --top hakodate_clu_tb -Mdir $(@D) -j $(BENCH_THREADS) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) \
+	  > $(@D)/build.log 2>&1 || { grep '%Error' $(@D)/build.log | head -20; exit 1; }
+
+# verilator_run NAME PLUSARGS: pass on a last line of BENCH PASS
+define verilator_run
+	@mkdir -p $(BENCH_BUILD)/runs
+	$(BENCH_VERILATOR) $(2) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/runs/$(1).log 2>&1; \
+	  grep -E '^ERROR|^FIGURE|^BENCH|^    |walltime' $(BENCH_BUILD)/runs/$(1).log | head -40; \
+	  grep -v '^- ' $(BENCH_BUILD)/runs/$(1).log | tail -1 | grep -qx 'BENCH PASS'
+endef
+
+vsim-all: $(addprefix vsim-,$(BENCH_TESTS)) vsim-random-start
+
+vsim-%: $(BENCH_VERILATOR)
+	$(call verilator_run,$*,+test=$*)
+
+vsim-random-start: $(BENCH_VERILATOR)
+	$(call verilator_run,random_start,+test=reset_rst +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED))
