@@ -85,6 +85,15 @@ package clu_ref_pkg;
     return {sensor, x[10:0], y[10:0], charge[14:0], meta[43:39], meta[63:44]};
   endfunction
 
+  // record of a cluster of one hit
+  function automatic bit [63:0] single_record(bit [47:0] h);
+    bit [23:0] sum_x;
+    bit [23:0] sum_y;
+    sum_x = 24'(h[29:20]) * 24'(h[45:38]);
+    sum_y = 24'(h[29:20]) * 24'(h[37:30]);
+    return make_record(h[47:46], {6'h0, h[29:20], sum_x, sum_y}, {h[19:0], 5'd1, h[29:20], h[45:30], 13'h0});
+  endfunction
+
   function automatic string record_text(bit [63:0] r);
     return $sformatf("%016h (s%0d x %0d.%0d y %0d.%0d charge %0d size %0d first 0x%05h)", r, r[63:62],
                      r[61:54], r[53:51] * 125, r[50:43], r[42:40] * 125, r[39:25], r[24:20], r[19:0]);
@@ -285,8 +294,7 @@ package clu_ref_pkg;
         for (int i = 0; i <= newest; i++) begin
           int index;
           index = (base_index + i) % BUCKETS;
-          foreach (bucket[index][j]) stream.push_back({1'b0, bucket[index][j]});
-          bucket[index].delete();
+          move_bucket(index);
         end
         base_index = (base_index + newest + 1) % BUCKETS;
       end
@@ -294,11 +302,14 @@ package clu_ref_pkg;
       newest = 0;
     endfunction
 
+    function void move_bucket(int index);
+      while (bucket[index].size() > 0) stream.push_back({1'b0, bucket[index].pop_front()});
+    endfunction
+
     function void release_ready();
       if (release_hold) return;
       while (active_any && newest >= delay + 1) begin
-        foreach (bucket[base_index][j]) stream.push_back({1'b0, bucket[base_index][j]});
-        bucket[base_index].delete();
+        move_bucket(base_index);
         released_tag.push_back(base_tag);
         released_serial.push_back(serial);
         last_release_serial = serial;

@@ -1,0 +1,1338 @@
+`timescale 1ns/1ps
+
+module hakodate_clu_tb;
+
+  import clu_ref_pkg::*;
+  import clu_traffic_pkg::*;
+  import clu_score_pkg::*;
+
+  // register map
+  localparam bit [6:0] ID = 7'h00;
+  localparam bit [6:0] CONTROL = 7'h01;
+  localparam bit [6:0] COMMAND = 7'h02;
+  localparam bit [6:0] STATUS = 7'h03;
+  localparam bit [6:0] BIST_RESULT = 7'h04;
+  localparam bit [6:0] WINDOW = 7'h08;
+  localparam bit [6:0] RELEASE_DELAY = 7'h09;
+  localparam bit [6:0] IDLE_FLUSH = 7'h0a;
+  localparam bit [6:0] COUNTER_BASE = 7'h20;
+  localparam bit [15:0] ID_VALUE = 16'h4843;
+  localparam bit [15:0] STATUS_IDLE = 16'h00f0;
+
+  localparam int FLUSH_COMMAND = 0;
+  localparam int FLUSH_IDLE = 1;
+
+  localparam real RX_PERIOD_NS = 10.0;
+  localparam real WATCHDOG_NS = 4_000_000.0;
+
+  // pads
+  logic clk = 0;
+  logic rst_n = 0;
+  logic rx_clk = 0;
+  logic rx_frame;
+  logic [23:0] rx_data;
+  logic spi_sck;
+  logic spi_cs_n;
+  logic spi_mosi;
+  wire spi_miso;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  wire tx_clk;
+  wire tx_frame;
+  wire [15:0] tx_data;
+
+  hakodate_clu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .rx_clk(rx_clk),
+    .rx_frame(rx_frame),
+    .rx_data(rx_data),
+    .tx_clk(tx_clk),
+    .tx_frame(tx_frame),
+    .tx_data(tx_data),
+    .spi_sck(spi_sck),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .test_mode(test_mode),
+    .scan_en(scan_en)
+  );
+
+  spi_master u_spi (
+    .sck(spi_sck),
+    .cs_n(spi_cs_n),
+    .mosi(spi_mosi),
+    .miso(spi_miso)
+  );
+
+  link_driver u_link (
+    .rx_clk(rx_clk),
+    .rx_frame(rx_frame),
+    .rx_data(rx_data)
+  );
+
+  tx_monitor u_tx (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tx_clk(tx_clk),
+    .tx_frame(tx_frame),
+    .tx_data(tx_data),
+    .spi_miso(spi_miso)
+  );
+
+  real clk_period_ns = 8.695;
+  real reset_ns = 160.0;
+  string test_name = "";
+  int errors = 0;
+  int entries = 0;
+  bit [31:0] seed = 32'h1;
+  int idle_flush_setting = 256;
+  clu_ref_model model;
+  traffic_source traffic;
+
+  // totals over the run
+  longint unsigned records_seen = 0;
+  longint unsigned hits_sent = 0;
+  longint unsigned hits_recorded = 0;
+
+  // clocks
+  initial begin
+    if ($value$plusargs("period_ns=%f", clk_period_ns))
+      $display("clk period %0.3f ns", clk_period_ns);
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #(RX_PERIOD_NS / 2.0) rx_clk = ~rx_clk;
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    $display("ERROR %0t: watchdog expired in test %s", $realtime, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // helpers
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 60) $display("ERROR %0t: %s", $realtime, text);
+  endfunction
+
+  function automatic int pick(int low, int high);
+    return traffic.pick(low, high);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_link_idle();
+    while (!u_link.idle()) @(posedge rx_clk);
+  endtask
+
+  // give the RTL time to catch up with the link
+  task automatic settle(real ns = 3000.0);
+    wait_link_idle();
+    #(ns);
+    model.settle();
+  endtask
+
+  task automatic pulse_reset(real length_ns);
+    rst_n = 0;
+    #(length_ns);
+    rst_n = 1;
+  endtask
+
+  // registers over spi
+
+  task automatic write_register(bit [6:0] address, bit [15:0] value);
+    bit [15:0] unused;
+    u_spi.transfer(0, address, value, 32, unused);
+  endtask
+
+  task automatic read_register(bit [6:0] address, output bit [15:0] value);
+    u_spi.transfer(1, address, 16'h0, 32, value);
+  endtask
+
+  task automatic expect_register(bit [6:0] address, bit [15:0] expected, string label);
+    bit [15:0] value;
+    read_register(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: register 0x%02h read 0x%04h, expected 0x%04h", label, address, value, expected));
+  endtask
+
+  task automatic read_counter(int number, output longint unsigned value);
+    bit [15:0] low;
+    bit [15:0] high;
+    read_register(COUNTER_BASE + 7'(2 * number), low);
+    read_register(COUNTER_BASE + 7'(2 * number + 1), high);
+    value = {high, low};
+  endtask
+
+  // records_sent is held to the records seen on the link, not to the model
+  task automatic check_counters(string label, bit [COUNTERS-1:0] skip = '0);
+    longint unsigned value;
+    model.counter[RECORDS_SENT] = u_tx.since_reset;
+    for (int n = 0; n < COUNTERS; n++) begin
+      if (skip[n]) continue;
+      read_counter(n, value);
+      if (value != model.counter[n])
+        fail($sformatf("%s: counter %s is %0d, expected %0d", label, counter_name(n), value, model.counter[n]));
+    end
+  endtask
+
+  task automatic read_counter_low(int number, output longint unsigned value);
+    bit [15:0] low;
+    read_register(COUNTER_BASE + 7'(2 * number), low);
+    value = low;
+  endtask
+
+  // take counters from the chip after a step whose counts the model can't tell
+  task automatic adopt_counters(bit [COUNTERS-1:0] which);
+    for (int n = 0; n < COUNTERS; n++) if (which[n]) read_counter(n, model.counter[n]);
+  endtask
+
+  task automatic configure(int window, int delay, int idle);
+    write_register(WINDOW, 16'(window));
+    write_register(RELEASE_DELAY, 16'(delay));
+    write_register(IDLE_FLUSH, 16'(idle));
+    model.set_window(window);
+    model.set_delay(delay);
+    idle_flush_setting = idle;
+  endtask
+
+  // traffic
+
+  function automatic void send(bit [47:0] h);
+    u_link.hit(h);
+    model.hit_in(h);
+    hits_sent++;
+  endfunction
+
+  function automatic void pool_send(int gap_max = 0);
+    bit [47:0] hits[$];
+    traffic.take(hits);
+    foreach (hits[i]) begin
+      send(hits[i]);
+      if (gap_max > 0) u_link.gap(pick(0, gap_max));
+    end
+  endfunction
+
+  // scoreboard
+
+  // time of the rising spi_sck edge that samples a bit of a frame started at start
+  function automatic realtime spi_edge(realtime start, int bit_number);
+    return start + u_spi.half_ns * (1 + 2 * bit_number);
+  endfunction
+
+  function automatic void record_difference(bit [63:0] a[$], bit [63:0] b[$], ref bit [63:0] extra[$]);
+    record_check::difference(a, b, extra);
+  endfunction
+
+  function automatic void report_difference(string label, bit [63:0] expected[$], bit [63:0] got[$]);
+    string lines[$];
+    string summary;
+    summary = record_check::compare(label, expected, got, lines);
+    if (summary == "") return;
+    fail(summary);
+    foreach (lines[i]) $display("%s", lines[i]);
+  endfunction
+
+  task automatic collect(ref bit [63:0] got[$], ref longint unsigned stamps[$]);
+    u_tx.take(got, stamps);
+    records_seen += got.size();
+    hits_recorded += record_check::hits(got);
+  endtask
+
+  // wait for count records, then long enough to catch any beyond them
+  task automatic wait_records(int count, real quiet_ns = 3000.0);
+    realtime limit;
+    limit = $realtime + 30000.0 + count * 200.0;
+    while (u_tx.records.size() < count && $realtime < limit) #(100.0);
+    #(quiet_ns);
+  endtask
+
+  // wait until the output link has been quiet for a while
+  task automatic wait_output_quiet(real quiet_ns = 4000.0);
+    int seen;
+    realtime since;
+    seen = u_tx.records.size();
+    since = $realtime;
+    while ($realtime - since < quiet_ns) begin
+      #(200.0);
+      if (u_tx.records.size() != seen || u_tx.beat != 0) begin
+        seen = u_tx.records.size();
+        since = $realtime;
+      end
+    end
+  endtask
+
+  task automatic check_records(string label, bit [63:0] expected[$]);
+    bit [63:0] got[$];
+    longint unsigned stamps[$];
+    wait_records(expected.size());
+    collect(got, stamps);
+    report_difference(label, expected, got);
+  endtask
+
+  task automatic flush_model_records(int how, ref bit [63:0] expected[$]);
+    wait_link_idle();
+    wait_cycles(64);
+    if (how == FLUSH_COMMAND) begin
+      write_register(COMMAND, 16'h0001);
+      model.flush();
+    end else begin
+      wait_cycles(idle_flush_setting * 16 + 64);
+      model.idle_flush();
+    end
+    model.settle();
+    model.take_records(expected);
+  endtask
+
+  task automatic end_interval(string label, int how);
+    bit [63:0] expected[$];
+    flush_model_records(how, expected);
+    check_records(label, expected);
+  endtask
+
+  // a short checked interval closed by the idle flush, as every run ends
+  task automatic final_interval(string label);
+    configure(6, 2, 4);
+    traffic.add_square_traffic(20'h7_0000, 4, 1, 8);
+    pool_send();
+    end_interval({label, ": final traffic"}, FLUSH_IDLE);
+  endtask
+
+  task automatic finish_run();
+    string line;
+    errors += u_tx.errors;
+    line = "";
+    for (int n = 0; n < COUNTERS; n++) line = {line, $sformatf(" %s %0d", counter_name(n), model.counter[n])};
+    $display("hits sent %0d, records %0d, counters since the last reset:%s", hits_sent, records_seen, line);
+    if (u_tx.records.size() != 0) fail($sformatf("%0d records left unchecked", u_tx.records.size()));
+    if (model.ambiguous != 0) begin
+      fail($sformatf("traffic left %0d outcomes open in the model", model.ambiguous));
+      foreach (model.notes[i]) $display("    %s", model.notes[i]);
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("test %s: %0d errors", test_name, errors);
+      $error("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // tests
+
+  // peak workload: 50 Mhit/s of four-hit clusters on all four sensors
+  task automatic test_workload();
+    bit [63:0] expected[$];
+    bit [63:0] got[$];
+    longint unsigned stamps[$];
+    longint unsigned flush_cycle;
+    longint unsigned first_stamp;
+    longint unsigned last_stamp;
+    longint unsigned burst_hits;
+    realtime start;
+    realtime stop;
+    int first_index;
+    int back_to_back;
+    longint unsigned widest_gap;
+    string gaps;
+    int delay;
+    delay = 24;
+    back_to_back = 0;
+    widest_gap = 0;
+
+    configure(6, delay, 2);
+    traffic.add_square_traffic(20'h0_1000, 100, 2, 40);
+    start = $realtime;
+    pool_send();
+    wait_link_idle();
+    stop = $realtime;
+
+    // the idle flush releases the held buckets as one saturated burst
+    wait_cycles(2 * 16 + 16);
+    flush_cycle = u_tx.cycle;
+    wait_cycles(48);
+    model.idle_flush();
+    model.take_records(expected);
+    wait_records(expected.size());
+    collect(got, stamps);
+    report_difference("workload", expected, got);
+
+    // The output link carries one four-hit record per 8 clk, one hit per 2 clk,
+    // so records leave back to back only while the banks keep that rate.
+    first_index = -1;
+    burst_hits = 0;
+    foreach (stamps[i]) begin
+      if (stamps[i] < flush_cycle) continue;
+      if (first_index < 0) begin
+        first_index = i;
+        first_stamp = stamps[i];
+      end else begin
+        burst_hits += got[i][24:20];
+      end
+      last_stamp = stamps[i];
+    end
+    if (first_index < 0 || burst_hits == 0) begin
+      fail("workload: no records after the idle flush");
+    end else begin
+      $display("burst of %0d hits in %0d clk cycles after the idle flush", burst_hits, last_stamp - first_stamp);
+      for (int i = first_index + 1; i < stamps.size(); i++) begin
+        if (stamps[i] - stamps[i - 1] == 8) back_to_back++;
+        else if (gaps.len() < 300) gaps = {gaps, $sformatf(" %0d:%0d", i - first_index, stamps[i] - stamps[i - 1])};
+        if (stamps[i] - stamps[i - 1] > widest_gap) widest_gap = stamps[i] - stamps[i - 1];
+      end
+      $display("burst: %0d records, %0d of them 8 clk after the one before, widest spacing %0d clk",
+               stamps.size() - first_index, back_to_back, widest_gap);
+      $display("burst: record number and spacing where not 8 clk:%s", gaps);
+      $display("FIGURE cycles_per_hit %0.3f", real'(last_stamp - first_stamp) / real'(burst_hits));
+    end
+    $display("FIGURE lost_hits %0d", longint'(hits_sent) - longint'(hits_recorded));
+    $display("FIGURE steady_from_ns %0.0f", start + (delay + 2) * 32 * 2 * RX_PERIOD_NS);
+    $display("FIGURE steady_to_ns %0.0f", stop);
+    check_counters("workload");
+  endtask
+
+  // scored random traffic over several flush intervals
+  task automatic test_random();
+    longint base;
+
+    // four-hit clusters at full rate, equal clusters on sensors 0 and 2
+    configure(4, 2, 0);
+    base = 20'h0_2000;
+    traffic.add_square_traffic(base, 40, 2, 24);
+    for (int b = 0; b < 40; b += 5) begin
+      int slot;
+      slot = traffic.pick_slot(0, 4096);
+      traffic.reserve_slot(2, slot);
+      for (int i = 0; i < 4; i++) begin
+        bit [47:0] h;
+        h = make_hit(0, 8'(4 * (slot % 64) + i % 2), 8'(4 * (slot / 64) + i / 2), 10'(pick(1, 1023)),
+                     20'(base + 16 * b + 3 + i / 2));
+        traffic.add(h, (16 * b + 3) * 4 + i);
+        traffic.add({2'd2, h[45:0]}, (16 * b + 3) * 4 + i);
+      end
+    end
+    pool_send();
+    end_interval("random squares", FLUSH_COMMAND);
+
+    // groups that merge, with idle gaps on the link
+    configure(12, 5, 6);
+    base = 20'h2_0000;
+    for (int b = 0; b < 36; b++)
+      for (int s = 0; s < 4; s++) begin
+        int slot;
+        int compact;
+        slot = traffic.pick_slot(s, 1024);
+        compact = pick(0, 9) < 6;
+        traffic.add_group(s, 8 * (slot % 32), 8 * (slot / 32), base + 16 * b + pick(0, 8), base, pick(1, 14),
+                  pick(0, 6), compact ? 2 : 3, pick(0, 9) == 0, 32);
+      end
+    pool_send(4);
+    end_interval("random groups", FLUSH_IDLE);
+
+    // across the time wrap, with zero-charge groups
+    configure(20, 3, 0);
+    base = 20'hf_fe00;
+    for (int b = 0; b < 48; b++) begin
+      int s;
+      int slot;
+      s = b % 4;
+      slot = traffic.pick_slot(s, 1024);
+      traffic.add_group(s, 8 * (slot % 32), 8 * (slot / 32), base + 16 * b + pick(0, 4), base, pick(2, 20), pick(0, 10),
+                3, pick(0, 3) == 0, 20);
+    end
+    pool_send(2);
+    end_interval("random groups across the time wrap", FLUSH_COMMAND);
+
+    // a short window and delay
+    configure(2, 1, 3);
+    base = 20'h5_5550;
+    traffic.add_square_traffic(base, 30, 1, 6);
+    pool_send();
+    end_interval("random squares, window 2, delay 1", FLUSH_IDLE);
+
+    final_interval("random");
+    check_counters("random");
+  endtask
+
+  // the time sorter's directed cases
+  task automatic test_sorter();
+    bit [63:0] expected[$];
+    bit [63:0] fixed[$];
+    bit [63:0] optional[$];
+    bit [63:0] got[$];
+    bit [63:0] missing[$];
+    bit [63:0] unexpected[$];
+    longint unsigned stamps[$];
+    longint unsigned lost_before;
+    longint unsigned lost_after;
+    longint t;
+    int seen;
+
+    configure(8, 2, 0);
+
+    // the first hit after reset and after a flush sets the window a delay back
+    send(make_hit(1, 10, 20, 100, 1603));
+    send(make_hit(1, 11, 20, 200, 1597));
+    send(make_hit(1, 10, 21, 300, 1598));
+    send(make_hit(1, 11, 21, 400, 1601));
+    end_interval("first hits after reset", FLUSH_COMMAND);
+    t = 20'h8_6433;
+    send(make_hit(3, 200, 20, 10, 20'(t)));
+    send(make_hit(3, 201, 20, 20, 20'(t - 6)));
+    send(make_hit(3, 200, 21, 30, 20'(t - 5)));
+    send(make_hit(3, 201, 21, 40, 20'(t - 2)));
+    end_interval("first hits after a flush", FLUSH_COMMAND);
+
+    // A first beat where a second is expected is a framing error, and the
+    // new beat starts a hit. The count rides in with the next written hit.
+    u_link.beat(1, 24'h12_3456);
+    send(make_hit(2, 100, 100, 321, 20'h0_0400));
+    u_link.beat(0, 24'hab_cdef);
+    u_link.gap(3);
+    u_link.beat(1, 24'h65_4321);
+    u_link.beat(1, 24'h65_4321);
+    send(make_hit(2, 110, 100, 123, 20'h0_0401));
+    model.counter[FRAMING_ERRORS] += 3;
+    end_interval("framing errors", FLUSH_COMMAND);
+
+    // late hits, a jump and gaps that read as late
+    for (int i = 0; i < 4; i++) send(make_hit(0, 8'(40 + i % 2), 8'(40 + i / 2), 10'(50 + i), 20'(5000 + i / 2)));
+    for (int i = 0; i < 4; i++) send(make_hit(0, 8'(60 + i % 2), 8'(40 + i / 2), 10'(60 + i), 20'(5100 + i / 2)));
+    settle();
+    send(make_hit(0, 80, 40, 70, 20'(5100 - 600)));
+    settle();
+    for (int i = 0; i < 4; i++) send(make_hit(1, 8'(40 + i % 2), 8'(40 + i / 2), 10'(80 + i), 20'(5700 + i / 2)));
+    settle();
+    send(make_hit(1, 90, 90, 90, 20'(5701 + (1 << 19) + 100)));
+    send(make_hit(1, 92, 90, 91, 20'(5701 + (1 << 20) - 100)));
+    for (int i = 0; i < 4; i++) send(make_hit(1, 8'(100 + i % 2), 8'(100 + i / 2), 10'(90 + i), 20'(5710 + i)));
+    end_interval("late hits and a jump", FLUSH_COMMAND);
+
+    // out-of-order hits inside one bucket
+    t = 20'h0_2340;
+    send(make_hit(2, 10, 10, 11, 20'(t + 8)));
+    send(make_hit(2, 20, 10, 12, 20'(t + 15)));
+    send(make_hit(2, 11, 10, 13, 20'(t + 1)));
+    send(make_hit(2, 21, 10, 14, 20'(t + 7)));
+    send(make_hit(2, 10, 11, 15, 20'(t + 7)));
+    send(make_hit(2, 20, 11, 16, 20'(t + 11)));
+    send(make_hit(2, 11, 11, 17, 20'(t + 5)));
+    send(make_hit(2, 21, 11, 18, 20'(t + 9)));
+    send(make_hit(3, 50, 50, 19, 20'(t + 18)));
+    send(make_hit(3, 60, 50, 20, 20'(t + 4)));
+    send(make_hit(3, 61, 50, 21, 20'(t + 3)));
+    end_interval("out-of-order hits in a bucket", FLUSH_COMMAND);
+
+    // release running ahead of hits still buffered for the banks
+    configure(20, 2, 0);
+    t = 20'h0_3000;
+    send(make_hit(3, 50, 50, 300, 20'(t + 15)));
+    send(make_hit(3, 51, 50, 310, 20'(t + 15)));
+    for (int c = 0; c < 9; c++) traffic.add_square(c % 3, 8 * c, 100, t + 16 + c, t, 0);
+    pool_send();
+    send(make_hit(3, 50, 51, 320, 20'(t + 33)));
+    send(make_hit(3, 51, 51, 330, 20'(t + 33)));
+    send(make_hit(0, 200, 200, 5, 20'(t + 9 * 16 + 3)));
+    send(make_hit(1, 200, 200, 6, 20'(t + 9 * 16 + 4)));
+    end_interval("release ahead of buffered hits", FLUSH_COMMAND);
+    configure(8, 2, 0);
+
+    // a full bucket drops its 65th hit
+    t = 20'h0_4000;
+    for (int s = 0; s < 4; s++)
+      for (int c = 0; c < 2; c++)
+        for (int i = 0; i < 8; i++)
+          send(make_hit(2'(s), 8'(20 + 10 * c + i % 2), 8'(20 + i / 2), 10'(pick(1, 1023)), 20'(t + 2 * c + i)));
+    send(make_hit(0, 21, 24, 99, 20'(t + 8)));
+    end_interval("bucket full", FLUSH_COMMAND);
+
+    // a flush with nothing held still counts
+    end_interval("flush with nothing held", FLUSH_COMMAND);
+
+    // traffic across the time wrap
+    t = 20'hf_ff80;
+    for (int b = 0; b < 16; b++) traffic.add_square(b % 4, 8 * b, 8 * b, t + 16 * b + 6, t, 8);
+    traffic.add(make_hit(1, 200, 70, 10, 20'hf_fffe), 4 * (20'hf_fffe - t));
+    traffic.add(make_hit(1, 201, 70, 20, 20'h0_0001), 4 * (20'hf_fffe - t) + 1);
+    traffic.add(make_hit(1, 200, 71, 30, 20'hf_ffff), 4 * (20'hf_fffe - t) + 2);
+    traffic.add(make_hit(1, 201, 71, 40, 20'h0_0002), 4 * (20'hf_fffe - t) + 3);
+    pool_send();
+    end_interval("time wrap", FLUSH_COMMAND);
+
+    // a jump with 20 buckets held: what follows must fit the link FIFO
+    configure(8, 20, 0);
+    t = 20'h0_6000;
+    for (int b = 0; b < 20; b++)
+      for (int i = 0; i < 3; i++)
+        send(make_hit(0, 8'(10 * (b % 20) + i % 2), 8'(60 + i / 2), 10'(pick(1, 1023)), 20'(t + 16 * b + 5 + i)));
+    settle();
+    t = t + 16 * 19 + 2000;
+    for (int i = 0; i < 8; i++)
+      send(make_hit(2'(1 + i / 4), 8'(30 + i % 2), 8'(30 + (i / 2) % 2), 10'(pick(1, 1023)), 20'(t + i / 3)));
+    settle();
+    end_interval("jump with buckets held", FLUSH_COMMAND);
+
+    // the same with more than the FIFO holds: losses are whole hits and counted
+    t = 20'h0_9000;
+    for (int b = 0; b < 20; b++)
+      for (int i = 0; i < 3; i++)
+        send(make_hit(0, 8'(10 * (b % 20) + i % 2), 8'(60 + i / 2), 10'(pick(1, 1023)), 20'(t + 16 * b + 5 + i)));
+    settle();
+    read_counter(FIFO_LOST, lost_before);
+    t = t + 16 * 19 + 2000;
+    send(make_hit(0, 30, 30, 10'(pick(1, 1023)), 20'(t)));
+    optional.delete();
+    for (int i = 0; i < 15; i++) begin
+      bit [47:0] h;
+      h = make_hit(2'(1 + i % 3), 8'(12 * (i / 3)), 8'(100), 10'(pick(1, 1023)), 20'(t + 1));
+      optional.push_back(single_record(h));
+      u_link.hit(h);
+      hits_sent++;
+    end
+    settle();
+
+    // the lost count crosses with the next written hit
+    send(make_hit(0, 60, 30, 10'(pick(1, 1023)), 20'(t + 2)));
+    settle();
+    flush_model_records(FLUSH_COMMAND, fixed);
+    wait_output_quiet();
+    collect(got, stamps);
+    read_counter(FIFO_LOST, lost_after);
+    record_difference(fixed, got, missing);
+    record_difference(got, fixed, unexpected);
+    if (missing.size() != 0) report_difference("fifo overflow: records of held hits", fixed, got);
+    record_difference(unexpected, optional, missing);
+    if (missing.size() != 0) report_difference("fifo overflow: records of hits after the jump", optional, unexpected);
+    seen = unexpected.size();
+    if (seen + (lost_after - lost_before) != 15)
+      fail($sformatf("fifo overflow: %0d hits after the jump recorded and %0d counted lost, of 15 sent", seen,
+                     lost_after - lost_before));
+    $display("fifo overflow: %0d of 15 hits after the jump lost and counted", lost_after - lost_before);
+    model.counter[HITS_IN] += seen;
+    model.counter[FIFO_LOST] += lost_after - lost_before;
+    model.counter[CLUSTERS_CLOSED] += seen;
+    hits_recorded += lost_after - lost_before;
+
+    // a jump while the head bucket waits for a long drain is dropped, not taken
+    configure(8, 2, 0);
+    t = 20'h0_b000;
+    for (int b = 0; b < 3; b++)
+      for (int k = 0; k < 2; k++)
+        for (int i = 0; i < 30; i++)
+          send(make_hit(2'((b + k) % 4), 8'(10 + i), 8'(10 + 40 * k + 8 * b), 10'(pick(1, 1023)), 20'(t + 16 * b + i / 2)));
+    settle();
+    model.set_release_hold(1);
+    send(make_hit(0, 200, 200, 1, 20'(t + 32 + 1000)));
+    send(make_hit(0, 210, 200, 2, 20'(t + 32 + 1000 + 16)));
+    send(make_hit(0, 220, 200, 3, 20'(t + 32 + 2000)));
+    settle(8000.0);
+    model.set_release_hold(0);
+    end_interval("window overflow while a release waits", FLUSH_COMMAND);
+
+    final_interval("sorter");
+    check_counters("sorter");
+  endtask
+
+  // the cluster pipeline's directed cases
+  task automatic test_cluster();
+    longint t;
+    longint unsigned forced;
+    longint unsigned forced_before;
+
+    configure(10, 2, 0);
+
+    // equal clusters on two sensors differ only in the sensor field
+    t = 20'h0_1100;
+    for (int i = 0; i < 4; i++) begin
+      bit [47:0] h;
+      h = make_hit(0, 8'(30 + i % 2), 8'(30 + i / 2), 10'(100 * (i + 1)), 20'(t + i));
+      send(h);
+      send({2'd2, h[45:0]});
+      send({2'd1, h[45:0]});
+      send({2'd3, h[45:0]});
+    end
+    end_interval("equal clusters on four sensors", FLUSH_COMMAND);
+
+    // a merge of 10 and 12 hits
+    t = 20'h0_1200;
+    for (int i = 0; i < 10; i++) send(make_hit(1, 40, 8'(50 + i), 10'(pick(1, 1023)), 20'(t + i / 3)));
+    for (int i = 0; i < 12; i++) send(make_hit(1, 42, 8'(50 + i), 10'(pick(1, 1023)), 20'(t + i / 3)));
+    send(make_hit(1, 41, 55, 500, 20'(t + 4)));
+    end_interval("merge of 10 and 12 hits", FLUSH_COMMAND);
+
+    // 20 and 20 hits: the merge would pass 31, so the hit joins the lower entry
+    t = 20'h0_1300;
+    for (int i = 0; i < 20; i++) send(make_hit(2, 80, 8'(10 + i), 10'(pick(1, 1023)), 20'(t + i / 6)));
+    for (int i = 0; i < 20; i++) send(make_hit(2, 82, 8'(10 + i), 10'(pick(1, 1023)), 20'(t + i / 6)));
+    send(make_hit(2, 81, 15, 700, 20'(t + 4)));
+    for (int i = 0; i < 10; i++) send(make_hit(2, 79, 8'(10 + i), 10'(pick(1, 1023)), 20'(t + 5 + i / 6)));
+    send(make_hit(2, 81, 20, 600, 20'(t + 7)));
+    send(make_hit(2, 81, 25, 650, 20'(t + 8)));
+    end_interval("refused merge of 20 and 20 hits", FLUSH_COMMAND);
+
+    // one hit that touches three clusters
+    t = 20'h0_1400;
+    send(make_hit(3, 120, 120, 10, 20'(t)));
+    send(make_hit(3, 120, 119, 20, 20'(t + 1)));
+    send(make_hit(3, 122, 120, 30, 20'(t + 1)));
+    send(make_hit(3, 122, 119, 40, 20'(t + 2)));
+    send(make_hit(3, 121, 122, 50, 20'(t + 2)));
+    send(make_hit(3, 120, 122, 60, 20'(t + 3)));
+    send(make_hit(3, 121, 121, 70, 20'(t + 3)));
+    end_interval("merge of three clusters", FLUSH_COMMAND);
+
+    // a 40-hit track closes at 31 and goes on in a new cluster
+    t = 20'h0_1500;
+    for (int i = 0; i < 40; i++) send(make_hit(3, 8'(100 + i), 200, 10'(pick(1, 1023)), 20'(t + i / 4)));
+    end_interval("40-hit track", FLUSH_COMMAND);
+
+    // zero charge: the peak pixel, lowest pixel on a tie, gives the position
+    t = 20'h0_1600;
+    send(make_hit(0, 30, 30, 0, 20'(t)));
+    send(make_hit(0, 29, 31, 0, 20'(t + 1)));
+    send(make_hit(0, 29, 30, 0, 20'(t + 1)));
+    send(make_hit(0, 30, 29, 0, 20'(t + 2)));
+    send(make_hit(1, 60, 60, 0, 20'(t)));
+    send(make_hit(1, 60, 61, 0, 20'(t)));
+    send(make_hit(1, 62, 58, 0, 20'(t + 1)));
+    send(make_hit(1, 62, 59, 0, 20'(t + 1)));
+    send(make_hit(1, 61, 60, 0, 20'(t + 2)));
+    send(make_hit(2, 90, 90, 500, 20'(t)));
+    send(make_hit(2, 91, 90, 500, 20'(t)));
+    send(make_hit(2, 90, 91, 0, 20'(t + 1)));
+    end_interval("zero charge and the peak pixel", FLUSH_COMMAND);
+
+    // edges of the match: box plus one pixel, time within the window
+    t = 20'h0_1700;
+    send(make_hit(1, 150, 150, 10, 20'(t)));
+    send(make_hit(1, 151, 151, 11, 20'(t + 10)));
+    send(make_hit(1, 153, 150, 12, 20'(t + 10)));
+    send(make_hit(1, 150, 149, 13, 20'(t + 0)));
+    send(make_hit(1, 149, 152, 14, 20'(t + 3)));
+    send(make_hit(2, 10, 10, 15, 20'(t + 5)));
+    send(make_hit(2, 11, 10, 16, 20'(t + 16)));
+    send(make_hit(2, 12, 10, 17, 20'(t + 5)));
+    send(make_hit(0, 0, 0, 18, 20'(t + 2)));
+    send(make_hit(0, 255, 0, 19, 20'(t + 2)));
+    send(make_hit(0, 255, 255, 20, 20'(t + 2)));
+    send(make_hit(0, 0, 255, 21, 20'(t + 2)));
+    end_interval("match edges", FLUSH_COMMAND);
+
+    // full charge: 31 hits of 1023 at the far corner
+    t = 20'h0_1800;
+    for (int i = 0; i < 31; i++) send(make_hit(3, 8'(254 + i % 2), 8'(255 - i / 2), 1023, 20'(t + i / 4)));
+    end_interval("31 hits of full charge", FLUSH_COMMAND);
+
+    // forced close: more clusters than a bank holds, all within the window;
+    // the records do not depend on the bank size, which the count gives
+    configure(200, 2, 0);
+    forced_before = model.counter[FORCED_CLOSES];
+    t = 20'h0_1900;
+    for (int c = 0; c < 17; c++)
+      for (int i = 0; i < 4; i++)
+        send(make_hit(3, 8'(10 * c + i % 2), 8'(40 + i / 2), 10'(pick(1, 1023)), 20'(t + 3 * c + i / 2)));
+    end_interval("forced close", FLUSH_COMMAND);
+    read_counter(FORCED_CLOSES, forced);
+    entries = 17 - int'(forced - forced_before);
+    $display("%0d clusters per bank", entries);
+    if (entries < 8 || entries > 16) begin
+      fail($sformatf("forced close: %0d forced closes for 17 clusters, a bank of %0d", forced - forced_before, entries));
+      entries = 8;
+    end
+    model.entries = entries;
+    model.counter[FORCED_CLOSES] = forced_before + 17 - entries;
+
+    // forced close with a tie on the oldest time: the lowest entry goes
+    t = 20'h0_1a00;
+    send(make_hit(2, 10, 10, 100, 20'(t)));
+    send(make_hit(2, 20, 10, 200, 20'(t)));
+    for (int c = 2; c < entries; c++) send(make_hit(2, 8'(10 + 10 * c), 10, 10'(100 + c), 20'(t + c)));
+    send(make_hit(2, 10, 100, 300, 20'(t + entries)));
+    send(make_hit(2, 11, 10, 400, 20'(t + entries + 1)));
+    send(make_hit(2, 21, 10, 500, 20'(t + entries + 1)));
+    end_interval("forced close on a tie", FLUSH_COMMAND);
+
+    final_interval("cluster");
+    check_counters("cluster");
+  endtask
+
+  // records beyond the output queue are dropped and counted
+  task automatic test_queue_full();
+    bit [63:0] expected[$];
+    bit [63:0] got[$];
+    bit [63:0] unexpected[$];
+    longint unsigned stamps[$];
+    longint unsigned dropped;
+    longint unsigned sent;
+    longint base;
+
+    // single-hit clusters at 20 Mhit/s, above the output link's 14.4 M records/s
+    configure(0, 2, 0);
+    base = 20'h0_4000;
+    for (int i = 0; i < 3600; i++) begin
+      int n;
+      n = i / 4;
+      send(make_hit(2'(i % 4), 8'(2 * (n % 128)), 8'(2 * ((n / 128) % 128)), 10'(pick(1, 1023)), 20'(base + 2 * i)));
+      u_link.gap(3);
+    end
+    flush_model_records(FLUSH_COMMAND, expected);
+    wait_output_quiet();
+    collect(got, stamps);
+    record_difference(got, expected, unexpected);
+    if (unexpected.size() != 0) report_difference("queue full: records not sent as hits", expected, got);
+    read_counter(QUEUE_DROPS, dropped);
+    read_counter(RECORDS_SENT, sent);
+    $display("queue full: %0d records received, %0d dropped", got.size(), dropped);
+    if (got.size() > 1) begin
+      int back_to_back;
+      back_to_back = 0;
+      for (int i = 1; i < stamps.size(); i++) if (stamps[i] - stamps[i - 1] == 8) back_to_back++;
+      $display("queue full: records from clk cycle %0d to %0d, %0d of them 8 clk after the one before", stamps[0],
+               stamps[stamps.size() - 1], back_to_back);
+    end
+    if (dropped == 0) fail("queue full: no record was dropped");
+    if (got.size() + dropped != expected.size())
+      fail($sformatf("queue full: %0d received and %0d dropped of %0d closed", got.size(), dropped, expected.size()));
+    if (sent != got.size()) fail($sformatf("queue full: records_sent %0d, %0d received", sent, got.size()));
+    model.counter[QUEUE_DROPS] = dropped;
+    model.counter[RECORDS_SENT] = sent;
+    hits_recorded += dropped;
+    final_interval("queue full");
+    check_counters("queue full");
+  endtask
+
+  // one isolated hit at the edge of a reset: taken whole or not at all
+  function automatic bit [47:0] probe_hit(int number, bit [19:0] stamp = 20'h0_0ff8);
+    return make_hit(3, 8'(250 - 4 * (number % 8)), 8'(250 - 4 * (number / 8)), 10'(100 + number), stamp);
+  endfunction
+
+  // Probes sent at reset edges are taken whole or not at all. Under the
+  // datapath reset a probe may also be taken and then cleared, or discarded
+  // and counted by the FIFO read side.
+  task automatic check_probes(string label, bit [47:0] probes[$], bit cleared_allowed);
+    bit [63:0] candidates[$];
+    bit [63:0] got[$];
+    bit [63:0] extra[$];
+    longint unsigned stamps[$];
+    longint unsigned taken;
+    longint unsigned discarded;
+    longint unsigned framing;
+    longint taken_delta;
+    longint discarded_delta;
+    int recorded;
+    wait_cycles(64);
+    write_register(COMMAND, 16'h0001);
+    model.counter[FLUSHES]++;
+    wait_output_quiet(2000.0);
+    collect(got, stamps);
+    foreach (probes[i]) candidates.push_back(single_record(probes[i]));
+    record_difference(got, candidates, extra);
+    if (extra.size() != 0) report_difference({label, ": records besides the probes"}, candidates, got);
+    recorded = got.size() - extra.size();
+    read_counter_low(HITS_IN, taken);
+    read_counter_low(FIFO_DISCARDS, discarded);
+    read_counter_low(FRAMING_ERRORS, framing);
+    taken_delta = longint'(taken) - longint'(model.counter[HITS_IN] & 16'hffff);
+    discarded_delta = longint'(discarded) - longint'(model.counter[FIFO_DISCARDS] & 16'hffff);
+    if (framing != (model.counter[FRAMING_ERRORS] & 16'hffff))
+      fail($sformatf("%s: framing_errors %0d, expected %0d", label, framing, model.counter[FRAMING_ERRORS]));
+    if (taken_delta < recorded)
+      fail($sformatf("%s: %0d probe records but hits_in rose by %0d", label, recorded, taken_delta));
+    if (taken_delta > recorded && !cleared_allowed)
+      fail($sformatf("%s: hits_in rose by %0d but %0d probe records came out", label, taken_delta, recorded));
+    if (discarded_delta != 0 && !cleared_allowed)
+      fail($sformatf("%s: fifo_discards rose by %0d outside a datapath reset", label, discarded_delta));
+    if (taken_delta + discarded_delta > probes.size() || discarded_delta < 0)
+      fail($sformatf("%s: hits_in rose by %0d and fifo_discards by %0d for %0d probes", label, taken_delta,
+                     discarded_delta, probes.size()));
+    model.counter[HITS_IN] += taken_delta;
+    model.counter[FIFO_DISCARDS] += discarded_delta;
+    model.counter[CLUSTERS_CLOSED] += recorded;
+  endtask
+
+  // soft resets in mid-traffic and at their edges
+  task automatic test_reset_soft();
+    bit [63:0] expected[$];
+    bit [63:0] got[$];
+    bit [63:0] unexpected[$];
+    longint unsigned stamps[$];
+    longint unsigned count_before;
+    longint unsigned count_after;
+    longint unsigned discards_before;
+    longint unsigned discards_after;
+    longint unsigned reset_cycle;
+    bit [15:0] value;
+    clu_ref_model full;
+    clu_ref_model with_probe;
+    clu_ref_model without_probe;
+    bit [47:0] probe;
+    bit [47:0] probes[$];
+    bit [47:0] post[$];
+    bit [47:0] hits[$];
+    longint base;
+    realtime start;
+
+    configure(8, 3, 0);
+
+    // datapath reset with clusters open and closes pending
+    base = 20'h1_0000;
+    full = model.fork_empty();
+    traffic.add_square_traffic(base, 18, 2, 16);
+    traffic.take(hits);
+    foreach (hits[i]) begin
+      full.hit_in(hits[i]);
+      if (i < 200) post.push_back(hits[i]);
+      u_link.hit(hits[i]);
+    end
+    #(5000.0);
+    start = $realtime;
+    fork
+      write_register(CONTROL, 16'h0002);
+      begin
+        #(spi_edge(start, 31) - start);
+        reset_cycle = u_tx.cycle;
+      end
+    join
+    wait_link_idle();
+    #(2000.0);
+    expect_register(STATUS, 16'h01f0, "datapath reset: status");
+    full.flush();
+    full.take_records(expected);
+    collect(got, stamps);
+    record_difference(got, expected, unexpected);
+    if (unexpected.size() != 0) report_difference("datapath reset: records before it", expected, got);
+    foreach (stamps[i])
+      if (stamps[i] > reset_cycle + 8)
+        fail($sformatf("datapath reset: record %s started %0d cycles after the request", record_text(got[i]),
+                       stamps[i] - reset_cycle));
+    $display("datapath reset: %0d of %0d records out before it", got.size(), expected.size());
+    model.reset_datapath();
+
+    // hits are ignored while the datapath is in reset
+    read_counter_low(HITS_IN, count_before);
+    read_counter_low(FIFO_DISCARDS, discards_before);
+    for (int i = 0; i < 20; i++) u_link.hit(probe_hit(i));
+    wait_link_idle();
+    #(1000.0);
+    read_counter_low(HITS_IN, count_after);
+    read_counter_low(FIFO_DISCARDS, discards_after);
+    if (count_after != count_before || discards_after != discards_before)
+      fail($sformatf("datapath reset: hits_in rose by %0d and fifo_discards by %0d while in reset", count_after - count_before,
+                     discards_after - discards_before));
+    adopt_counters(14'((1 << HITS_IN) | (1 << CLUSTERS_CLOSED) | (1 << FIFO_DISCARDS)));
+
+    // a hit in the first cycles after the reset ends, then the same times again
+    probe = probe_hit(40, 20'h0_ffd8);
+    start = $realtime;
+    fork
+      write_register(CONTROL, 16'h0000);
+      begin
+        #(spi_edge(start, 31) - start + 2.0 * clk_period_ns);
+        u_link.hit(probe);
+      end
+    join
+    with_probe = model.fork_empty();
+    without_probe = model.fork_empty();
+    with_probe.hit_in(probe);
+    #(1000.0);
+    foreach (post[i]) begin
+      u_link.hit(post[i]);
+      with_probe.hit_in(post[i]);
+      without_probe.hit_in(post[i]);
+    end
+    wait_link_idle();
+    wait_cycles(64);
+    write_register(COMMAND, 16'h0001);
+    with_probe.flush();
+    without_probe.flush();
+    begin
+      bit [63:0] records_with[$];
+      bit [63:0] records_without[$];
+      with_probe.take_records(records_with);
+      without_probe.take_records(records_without);
+      wait_records(records_without.size());
+      collect(got, stamps);
+      read_counter_low(HITS_IN, count_after);
+      if (count_after == (with_probe.counter[HITS_IN] & 16'hffff)) begin
+        report_difference("after the datapath reset, probe taken", records_with, got);
+        model = with_probe;
+      end else begin
+        report_difference("after the datapath reset, probe not taken", records_without, got);
+        model = without_probe;
+      end
+    end
+
+    // link reset in mid-traffic: what got in is whole
+    configure(0, 2, 0);
+    base = 20'h2_0000;
+    full = model.fork_empty();
+    for (int i = 0; i < 300; i++) begin
+      bit [47:0] h;
+      h = make_hit(2'(i % 4), 8'(2 * ((i / 4) % 128)), 8'(100 + 2 * ((i / 512) % 64)), 10'(pick(1, 1023)),
+                   20'(base + 2 * i));
+      full.hit_in(h);
+      u_link.hit(h);
+    end
+    #(2500.0);
+    write_register(CONTROL, 16'h0001);
+    wait_link_idle();
+    #(1000.0);
+    read_counter_low(HITS_IN, count_before);
+    for (int i = 0; i < 20; i++) u_link.hit(probe_hit(i));
+    wait_link_idle();
+    #(1000.0);
+    read_counter_low(HITS_IN, count_after);
+    if (count_after != count_before) fail($sformatf("link reset: %0d hits taken while in reset", count_after - count_before));
+    read_register(STATUS, value);
+    if (value[9:8] != 2'b10 || !value[4]) fail($sformatf("link reset: status 0x%04h", value));
+    write_register(CONTROL, 16'h0000);
+    write_register(COMMAND, 16'h0001);
+    full.flush();
+    full.take_records(expected);
+    wait_output_quiet();
+    collect(got, stamps);
+    record_difference(got, expected, unexpected);
+    if (unexpected.size() != 0) report_difference("link reset: records of hits before it", expected, got);
+    if (got.size() != count_after - (model.counter[HITS_IN] & 16'hffff))
+      fail($sformatf("link reset: %0d hits taken, %0d records", count_after - (model.counter[HITS_IN] & 16'hffff),
+                     got.size()));
+    $display("link reset: %0d of 300 hits taken before it", got.size());
+    model.reset_datapath();
+    model.counter[FLUSHES]++;
+    adopt_counters(14'((1 << HITS_IN) | (1 << CLUSTERS_CLOSED)));
+
+    // each soft reset at its minimum, one write, with a hit at each edge
+    for (int k = 0; k < 16; k++) begin
+      bit [15:0] control;
+      int offset;
+      control = k < 8 ? 16'h0003 : (k < 12 ? 16'h0001 : 16'h0002);
+      offset = k < 8 ? k : 2 * (k % 4);
+      probes.delete();
+      probes.push_back(probe_hit(2 * (k % 8)));
+      probes.push_back(probe_hit(2 * (k % 8) + 1));
+      start = $realtime;
+      fork
+        write_register(CONTROL, control);
+        begin
+          #(spi_edge(start, 31) - start + offset * RX_PERIOD_NS);
+          u_link.hit(probes[0]);
+        end
+      join
+      start = $realtime;
+      fork
+        write_register(CONTROL, 16'h0000);
+        begin
+          #(spi_edge(start, 31) - start + offset * RX_PERIOD_NS);
+          u_link.hit(probes[1]);
+        end
+      join
+      check_probes($sformatf("soft reset 0x%0h, hits %0d rx cycles after each request", control, offset), probes,
+                   control[1]);
+    end
+    expect_register(CONTROL, 16'h0000, "soft resets: control");
+    final_interval("soft resets");
+    check_counters("soft resets");
+  endtask
+
+  // rst_n in mid-traffic, at its minimum length, against transfers between clocks
+  task automatic test_reset_rst();
+    bit [63:0] expected[$];
+    bit [63:0] got[$];
+    bit [63:0] unexpected[$];
+    longint unsigned stamps[$];
+    longint unsigned reset_cycle;
+    longint unsigned value;
+    bit [15:0] data;
+    bit [47:0] probes[$];
+    bit [47:0] hits[$];
+    clu_ref_model full;
+    realtime start;
+
+    configure(8, 3, 0);
+
+    // in mid-traffic, with an access on each port in the first cycle after
+    full = model.fork_empty();
+    traffic.add_square_traffic(20'h3_0000, 12, 2, 16);
+    traffic.take(hits);
+    foreach (hits[i]) begin
+      full.hit_in(hits[i]);
+      u_link.hit(hits[i]);
+    end
+    #(4000.0);
+    reset_cycle = u_tx.cycle;
+    rst_n = 0;
+    u_link.clear();
+    #(reset_ns);
+    probes.push_back(probe_hit(0));
+    fork
+      rst_n = 1;
+      u_spi.transfer(1, ID, 16'h0, 32, data);
+      begin
+        @(posedge rx_clk);
+        u_link.hit(probes[0]);
+      end
+    join
+    if (data !== ID_VALUE) fail($sformatf("read right after rst_n: ID 0x%04h", data));
+    write_register(IDLE_FLUSH, 16'h0000);
+    model.reset_all();
+    idle_flush_setting = 0;
+    full.flush();
+    full.take_records(expected);
+    collect(got, stamps);
+    record_difference(got, expected, unexpected);
+    if (unexpected.size() != 0) report_difference("rst_n: records before it", expected, got);
+    foreach (stamps[i])
+      if (stamps[i] > reset_cycle) fail($sformatf("rst_n: record %s completed across the reset", record_text(got[i])));
+    expect_register(CONTROL, 16'h0000, "rst_n: control");
+    expect_register(WINDOW, 16'h0010, "rst_n: window");
+    expect_register(RELEASE_DELAY, 16'h0002, "rst_n: release delay");
+    check_probes("rst_n in mid-traffic", probes, 0);
+
+    // a write whose request meets rst_n is discarded or reset
+    write_register(WINDOW, 16'h0055);
+    expect_register(WINDOW, 16'h0055, "write without reset");
+    for (int k = 0; k < 16; k++) begin
+      start = $realtime;
+      fork
+        write_register(WINDOW, 16'h0066);
+        begin
+          #(spi_edge(start, 31) - start + (4 + k) * clk_period_ns - reset_ns);
+          pulse_reset(reset_ns);
+        end
+      join
+      expect_register(WINDOW, 16'h0010, $sformatf("write with rst_n ending %0d cycles after its request", 4 + k));
+    end
+
+    // a read whose acknowledge meets rst_n gives the value or zeros, and the next read is clean
+    for (int k = 0; k < 10; k++) begin
+      write_register(WINDOW, 16'h0055);
+      start = $realtime;
+      fork
+        u_spi.transfer(1, ID, 16'h0, 32, data);
+        begin
+          #(spi_edge(start, 7) - start + k * clk_period_ns - reset_ns / 2.0);
+          pulse_reset(reset_ns);
+        end
+      join
+      if (data !== ID_VALUE && data !== 16'h0000)
+        fail($sformatf("read with rst_n at offset %0d: 0x%04h", k, data));
+      expect_register(ID, ID_VALUE, $sformatf("read after a read cut by rst_n at offset %0d", k));
+      expect_register(WINDOW, 16'h0010, "window after rst_n");
+    end
+
+    // a hit crossing the link FIFO as rst_n falls leaves nothing behind
+    for (int k = 0; k < 12; k++) begin
+      @(posedge rx_clk);
+      u_link.hit(probe_hit(k));
+      #(RX_PERIOD_NS * (1 + k));
+      pulse_reset(reset_ns);
+      write_register(IDLE_FLUSH, 16'h0000);
+      read_counter_low(HITS_IN, value);
+      if (value != 0) fail($sformatf("rst_n %0d rx cycles after a hit: hits_in %0d after the reset", 1 + k, value));
+      write_register(COMMAND, 16'h0001);
+      wait_output_quiet(2000.0);
+      collect(got, stamps);
+      foreach (got[i]) fail($sformatf("rst_n %0d rx cycles after a hit: record %s", 1 + k, record_text(got[i])));
+    end
+    model.reset_all();
+    model.counter[FLUSHES] = 1;
+
+    // rst_n over both soft resets clears them too
+    write_register(CONTROL, 16'h0003);
+    pulse_reset(reset_ns);
+    model.reset_all();
+    expect_register(CONTROL, 16'h0000, "rst_n over soft resets");
+    expect_register(STATUS, STATUS_IDLE, "rst_n over soft resets: status");
+    configure(8, 3, 0);
+    traffic.add_square_traffic(20'h3_8000, 10, 2, 16);
+    pool_send();
+    end_interval("traffic after rst_n", FLUSH_COMMAND);
+    final_interval("rst_n");
+    check_counters("rst_n");
+  endtask
+
+  task automatic test_spi();
+    bit [15:0] data;
+    realtime start;
+    bit [6:0] unmapped[8] = '{7'h05, 7'h06, 7'h07, 7'h0b, 7'h1f, 7'h3c, 7'h40, 7'h7f};
+
+    // every register after reset
+    expect_register(ID, ID_VALUE, "reset value");
+    expect_register(CONTROL, 16'h0000, "reset value");
+    expect_register(COMMAND, 16'h0000, "reset value");
+    expect_register(STATUS, STATUS_IDLE, "reset value");
+    expect_register(BIST_RESULT, 16'h0000, "reset value");
+    expect_register(WINDOW, 16'h0010, "reset value");
+    expect_register(RELEASE_DELAY, 16'h0002, "reset value");
+    expect_register(IDLE_FLUSH, 16'h0100, "reset value");
+    for (int a = 0; a < 2 * COUNTERS; a++) expect_register(COUNTER_BASE + 7'(a), 16'h0000, "counter reset value");
+    foreach (unmapped[i]) expect_register(unmapped[i], 16'h0000, "unmapped");
+
+    // writes and reads back
+    write_register(WINDOW, 16'hffff);
+    expect_register(WINDOW, 16'h00ff, "window field");
+    write_register(WINDOW, 16'h00a5);
+    expect_register(WINDOW, 16'h00a5, "window");
+    write_register(RELEASE_DELAY, 16'hffff);
+    expect_register(RELEASE_DELAY, 16'h001f, "release delay field");
+    write_register(RELEASE_DELAY, 16'h0007);
+    expect_register(RELEASE_DELAY, 16'h0007, "release delay");
+    write_register(IDLE_FLUSH, 16'hbeef);
+    expect_register(IDLE_FLUSH, 16'hbeef, "idle flush");
+    write_register(IDLE_FLUSH, 16'h0000);
+    write_register(CONTROL, 16'hffff);
+    expect_register(CONTROL, 16'h0003, "control field");
+    expect_register(STATUS, 16'h03f0, "status with both soft resets");
+    write_register(CONTROL, 16'h0000);
+    write_register(ID, 16'h0000);
+    expect_register(ID, ID_VALUE, "write to a read-only register");
+    foreach (unmapped[i]) write_register(unmapped[i], 16'h1234);
+    foreach (unmapped[i]) expect_register(unmapped[i], 16'h0000, "write to an unmapped address");
+    expect_register(WINDOW, 16'h00a5, "window after unmapped writes");
+
+    // a write cut short by cs_n is discarded
+    u_spi.transfer(0, WINDOW, 16'h0077, 31, data);
+    expect_register(WINDOW, 16'h00a5, "write of 31 bits");
+    u_spi.transfer(0, WINDOW, 16'h0077, 12, data);
+    expect_register(WINDOW, 16'h00a5, "write of 12 bits");
+
+    // an aborted read followed by a read
+    u_spi.transfer(1, ID, 16'h0, 12, data);
+    expect_register(WINDOW, 16'h00a5, "read after a read aborted at bit 12");
+    u_spi.transfer(1, ID, 16'h0, 20, data);
+    expect_register(RELEASE_DELAY, 16'h0007, "read after a read aborted at bit 20");
+    u_spi.transfer(1, IDLE_FLUSH, 16'h0, 8, data);
+    expect_register(ID, ID_VALUE, "read after a read aborted at bit 8");
+
+    // rst_n between frames, then a read in the first cycle after
+    pulse_reset(reset_ns);
+    model.reset_all();
+    expect_register(ID, ID_VALUE, "read right after rst_n");
+    expect_register(WINDOW, 16'h0010, "window after rst_n between frames");
+
+    // rst_n early in a write frame: the request comes after it, so the write lands
+    start = $realtime;
+    fork
+      write_register(WINDOW, 16'h0033);
+      begin
+        #(spi_edge(start, 4) - start);
+        pulse_reset(reset_ns);
+      end
+    join
+    expect_register(WINDOW, 16'h0033, "write with rst_n in its address bits");
+
+    // rst_n during a read's turnaround
+    start = $realtime;
+    fork
+      u_spi.transfer(1, ID, 16'h0, 32, data);
+      begin
+        #(spi_edge(start, 8) - start);
+        pulse_reset(reset_ns);
+      end
+    join
+    if (data !== ID_VALUE && data !== 16'h0000) fail($sformatf("read with rst_n in its turnaround: 0x%04h", data));
+    expect_register(ID, ID_VALUE, "read after a read cut by rst_n");
+    model.reset_all();
+
+    // counters count, read in halves, and clear on command
+    configure(6, 2, 0);
+    traffic.add_square_traffic(20'h0_0500, 4, 1, 0);
+    pool_send();
+    end_interval("traffic for the counters", FLUSH_COMMAND);
+    check_counters("spi");
+    write_register(COMMAND, 16'h0004);
+    for (int n = 0; n < COUNTERS; n++) model.counter[n] = 0;
+    u_tx.since_reset = 0;
+    check_counters("after clear_counters");
+    expect_register(COMMAND, 16'h0000, "command reads 0");
+    final_interval("spi");
+    check_counters("spi");
+  endtask
+
+  // memory BIST
+  task automatic test_bist();
+    bit [15:0] status;
+    bit [63:0] got[$];
+    longint unsigned stamps[$];
+    realtime limit;
+
+    configure(6, 2, 0);
+
+    // a start during traffic is refused and leaves the traffic alone
+    traffic.add_square_traffic(20'h0_a000, 12, 2, 16);
+    pool_send();
+    #(1000.0);
+    write_register(COMMAND, 16'h0002);
+    end_interval("traffic with a refused BIST start", FLUSH_COMMAND);
+    expect_register(STATUS, STATUS_IDLE | 16'h0008, "BIST start during traffic");
+    write_register(CONTROL, 16'h0002);
+    write_register(COMMAND, 16'h0002);
+    expect_register(STATUS, 16'h01f8, "BIST start with the datapath reset alone");
+
+    // reset, BIST, release and traffic in sequence
+    write_register(CONTROL, 16'h0003);
+    write_register(COMMAND, 16'h0002);
+    for (int i = 0; i < 20; i++) u_link.hit(probe_hit(i));
+    limit = $realtime + 400000.0;
+    do read_register(STATUS, status);
+    while (!status[1] && $realtime < limit);
+    if (!status[1]) fail($sformatf("BIST not done after 400 us, status 0x%04h", status));
+    if (status !== 16'h03f6) fail($sformatf("BIST status 0x%04h, expected 0x03f6", status));
+    expect_register(BIST_RESULT, 16'hff00, "BIST result");
+    wait_output_quiet(1000.0);
+    collect(got, stamps);
+    foreach (got[i]) fail($sformatf("record %s during BIST", record_text(got[i])));
+    write_register(CONTROL, 16'h0000);
+    model.reset_datapath();
+    configure(6, 2, 0);
+    traffic.add_square_traffic(20'h0_c000, 12, 2, 16);
+    pool_send();
+    end_interval("traffic after BIST", FLUSH_COMMAND);
+    final_interval("bist");
+    check_counters("bist");
+  endtask
+
+  initial begin
+    $timeformat(-9, 1, " ns", 12);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    foreach (test_name[i]) seed = seed * 33 + test_name[i];
+    traffic = new(seed);
+    // The smallest bank the design may have: traffic that fills none of
+    // these fills none of a larger one. The cluster test measures it.
+    entries = 8;
+    model = new(entries);
+    u_spi.hold_ns = 3.0 * clk_period_ns + 0.5;
+    u_spi.gap_ns = 3.0 * clk_period_ns + 0.5;
+    reset_ns = 16.0 * (clk_period_ns > RX_PERIOD_NS ? clk_period_ns : RX_PERIOD_NS);
+    $display("test %s", test_name);
+
+    // minimum reset from whatever state the chip starts in
+    rst_n = 0;
+    #(reset_ns);
+    rst_n = 1;
+    wait_cycles(8);
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "sorter": test_sorter();
+      "cluster": test_cluster();
+      "queue_full": test_queue_full();
+      "reset_soft": test_reset_soft();
+      "reset_rst": test_reset_rst();
+      "spi": test_spi();
+      "bist": test_bist();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
