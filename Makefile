@@ -1,0 +1,62 @@
+DESIGN = hakodate_clu
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_OUT = build/signoff
+
+.PHONY: all
+all: place
+
+include flow/flow.mk
+include tools/sim.mk
+include tools/xprop.mk
+include tools/scan.mk
+include scripts/checks.mk
+include model/model.mk
+
+# libraries for the project's own timing reads
+CHECK_LIBS = $(SLOW_LIBS)
+
+.PHONY: lock bench early check-placed check-placed-bad ci signoff signoff-run
+
+lock:
+	signoff lock
+
+# bench and mutants on the RTL, in the sign-off command's own simulator runs
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+
+# constraints and taps on the placed design, every mode and corner
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+# illegal macros, unconnected supplies, unconstrained endpoints and constraints that match nothing
+check-placed: $(PLACED_DEF)
+	CHECK_LIBS="$(CHECK_LIBS)" CHECK_DB=$(PLACED_ODB) CHECK_SDC=constraints/func.sdc CHECK_LOG_DIR=$(FLOW_BUILD) \
+	  $(OPENROAD_EXE) -exit -no_init -threads 2 scripts/check_placed.tcl > $(FLOW_BUILD)/check_placed.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|pass|CHECK|endpoints|macros)' $(FLOW_BUILD)/check_placed.log; exit $$status
+
+# the same check must reject a constraint that matches nothing and an unconstrained output
+check-placed-bad: $(PLACED_DEF)
+	for sdc in tests/cases/sdc_unmatched.sdc tests/cases/sdc_clock_only.sdc; do \
+	  CHECK_LIBS="$(CHECK_LIBS)" CHECK_DB=$(PLACED_ODB) CHECK_SDC=$$sdc CHECK_LOG_DIR=$(FLOW_BUILD) \
+	    $(OPENROAD_EXE) -exit -no_init -threads 2 scripts/check_placed.tcl > $(FLOW_BUILD)/check_placed_bad.log 2>&1 \
+	    && { echo "check-placed passed $$sdc"; exit 1; }; \
+	  grep -E '^FAIL (sdc|unconstrained)' $(FLOW_BUILD)/check_placed_bad.log | head -3; \
+	done
+
+# the landing checks; each step runs even when an earlier one failed, and the summary line counts them
+CI_STEPS = bench synth place check-placed check-placed-bad equivalence early check_floorplan check_floorplan_bad utilization
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	echo "failed steps:$${failures:- none}"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# the whole build to GDS, the sign-off command and the project's own sign-off scripts
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN)
