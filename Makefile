@@ -22,7 +22,7 @@ lock:
 
 # bench and mutants on the RTL, in the sign-off command's own simulator runs
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/bench
 
 # constraints and taps on the placed design, every mode and corner
 early: $(PLACED_DEF)

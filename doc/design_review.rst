@@ -121,3 +121,43 @@ protocol models or during implementation, follow as LF rows.
      - A full output queue or a busy centroid unit had no rule, and back-pressure made the sorter see false jumps.
      - A record that finds the queue full is dropped and counted, issue stalls while the centroid unit is busy, and out-of-window hits are dropped as window overflow while the oldest bucket waits.
      - bench run ``backpressure``
+   * - LF-1
+     - serious
+     - Sorter model: a flush while a drained bucket was being read out counted that bucket as released, so the marker could pass its last hits.
+     - The marker waits until no readout is in progress, and no release starts while a marker is due.
+     - sorter model (make model-fault breaks this rule and fails)
+   * - LF-2
+     - serious
+     - Sorter model: a second flush before the first marker restarted the drain count, so two flush intervals shared one marker and time stepped back inside an interval.
+     - A flush waits until the earlier marker has left.
+     - sorter model; no bench run sends a second flush before the first marker has left
+   * - LF-3
+     - serious
+     - Sorter model: a hit held for room across an idle flush was filed afterwards without arming the next idle flush, so it stayed in the sorter.
+     - Only a filed hit arms the idle flush.
+     - sorter model
+   * - LF-4
+     - serious
+     - Pipeline model: a hit after a flush marker matched an entry that the marker had marked for close while the close path was busy.
+     - After a marker no hit is issued until every open entry has been read out.
+     - pipeline model; no bench run targets a busy close path at the marker
+   * - LF-5
+     - moderate
+     - A real time jump while the oldest bucket waits for the release path is dropped as window overflow, and so is every later hit until the window has caught up.
+     - None. The drop is counted, and the rule keeps back-pressure from causing false jumps (SR-6).
+     - bench run ``sorter``: window overflow while the release waits
+   * - LF-6
+     - moderate
+     - After a jump with a release delay of two or more buckets, the new window can start inside the times of the drained buckets, so released times step back by up to the delay.
+     - None yet. It can only split a cluster that straddles the jump.
+     - not covered; the sorter model runs with a delay of one bucket
+   * - LF-7
+     - moderate
+     - Placement: the oldest-entry compare of a full bank missed the clock by 1.47 ns, through the bank read mux and a 20-bit compare.
+     - The scanned time is registered before the compare.
+     - placed timing at the slow corner
+   * - LF-8
+     - moderate
+     - Placement: a scan-out mux and a repair buffer added about 1.1 ns to tx_data[3:0] only, against 1.7 ns of forwarded-clock margin.
+     - Each chain ends on a tx_data output register, so no mux is needed.
+     - routed timing at slow and fast; the scan shift simulation
