@@ -226,8 +226,11 @@ hit issued to E1. Every later hit lies at or after rt, so no later hit can match
 entry. Taking rt from the issued hits, rather than from the sorter's window, keeps a
 cluster open while its next hit waits in the release buffer behind empty buckets. A close
 reads M0 and M1 in a free read slot, no earlier than the slot after the entry's last write,
-and hands both words to the centroid unit. Issue stalls while a close waits and the
-centroid unit cannot take it.
+and hands both words to the centroid unit through a three-entry queue. Issue stalls while
+a close waits and that queue has no room for it, counting the close already on its way.
+The queue is three deep because, in a saturated window of four-hit clusters, almost every
+allocation evicts a lapsed entry, and a one-deep hand-off lost 61 read slots in 3,200
+hits of the workload run.
 
 Centroid unit and output
 ------------------------

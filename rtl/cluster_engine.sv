@@ -199,8 +199,7 @@ module cluster_engine (
 
     assign hit_slot = phase_read & e1_valid & ~e1_flush & ~e1_merging;
     assign blocked = flush_hold | scan_busy;
-    // a close is launched only when nothing is ahead of it, so the hand-off register is always free on arrival
-    assign close_free = ~close_busy & ~e3_close;
+    assign close_free = ~close_busy;
 
     assign hit_join = hit_slot & ~blocked & any_match;
     assign alloc = hit_slot & ~blocked & ~any_match & any_free & (~any_evict | close_free);

@@ -204,32 +204,57 @@ module table_manager #(
     assign force_index = oldest_index;
     assign forced_close = force_pending;
 
-    // hand-off register
+    // hand-off queue
+    // three entries, so closes launched in back-to-back read slots do not stall issue while the centroid unit divides
+    localparam int HANDOFF_DEPTH = 3;
+
+    logic [HANDOFF_DEPTH-1:0] held;
+    logic [HANDOFF_DEPTH-1:0] shifted;
+    logic [HANDOFF_DEPTH-1:0] land;
+    logic [HANDOFF_DEPTH-1:0] advance;
+    logic [129:0]             close_word;
+    logic [129:0]             entry [HANDOFF_DEPTH];
+    logic                     handoff_take;
+
+    assign close_word = {close_sensor, close_sums, close_meta};
+    assign handoff_take = held[0] & cl_ready;
+    assign shifted = handoff_take ? held >> 1 : held;
+
     always_ff @(posedge clk) begin
         if (reset) begin
-            cl_valid <= 1'b0;
-        end else if (close_load) begin
-            cl_valid <= 1'b1;
-        end else if (cl_ready) begin
-            cl_valid <= 1'b0;
+            held <= '0;
+        end else begin
+            held <= shifted | land;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (close_load) begin
-            cl_sensor <= close_sensor;
-            cl_sums <= close_sums;
-            cl_meta <= close_meta;
+    for (genvar i = 0; i < HANDOFF_DEPTH; i++) begin : handoff
+        localparam int BELOW = (i > 0) ? i - 1 : 0;
+        localparam int ABOVE = (i < HANDOFF_DEPTH - 1) ? i + 1 : i;
+
+        assign land[i] = close_load & ~shifted[i] & ((i == 0) | shifted[BELOW]);
+        assign advance[i] = handoff_take & (i < HANDOFF_DEPTH - 1) & held[ABOVE];
+
+        always_ff @(posedge clk) begin
+            if (land[i]) begin
+                entry[i] <= close_word;
+            end else if (advance[i]) begin
+                entry[i] <= entry[ABOVE];
+            end
         end
     end
 
     always_ff @(posedge clk) begin
         if (!reset) begin
-            assert (!(close_load && cl_valid));
+            assert (!(close_load && held[HANDOFF_DEPTH-1]));
         end
     end
 
-    assign close_busy = cl_valid;
+    assign cl_valid = held[0];
+    assign {cl_sensor, cl_sums, cl_meta} = entry[0];
+
+    // a close launched now arrives two cycles later, so the one already in e3 counts against the room
+    assign close_busy = held[HANDOFF_DEPTH-1] | (held[HANDOFF_DEPTH-2] & close_load);
     assign closed = cl_valid & cl_ready;
     assign clusters_empty = ~(|bank_any_valid) & ~cl_valid & engine_idle & ~flush_hold & ~scan_busy;
 
