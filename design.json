@@ -71,6 +71,7 @@
       "+test=reset_rst",
       "+test=spi",
       "+test=bist",
+      "+test=test_mode",
       "+test=reset_rst +verilator+rand+reset+2 +verilator+seed+1"
     ],
     "timescale": "1ns/1ps"

@@ -65,7 +65,7 @@ Pins
    * - ``test_mode``
      - in
      - static
-     - 1 selects scan test
+     - 1 selects test mode (see below)
    * - ``scan_en``
      - in
      - static in function
@@ -365,3 +365,14 @@ Where requests meet
 
 The order of records on the output link follows the order of closes, which depends on
 timing. Two records may leave in either order, so a receiver must not rely on it.
+
+Test mode
+---------
+
+With test_mode high the rx_clk and spi_sck domains are clocked by clk through the test
+clock muxes, and spi_cs_n no longer clears the SPI frame logic, so only one SPI frame can
+be sent per entry into test mode. With scan_en high as well, the four scan chains shift
+from rx_data[3:0] to tx_data[3:0] at up to 20 MHz. With scan_en low the design works as
+in operation, with every domain on clk, and tx_data[3:0] show the last flops of the
+chains, which are the tx_data output registers.
+

@@ -19,6 +19,9 @@ module hakodate_clu_tb;
   localparam bit [15:0] ID_VALUE = 16'h4843;
   localparam bit [15:0] STATUS_IDLE = 16'h00f0;
 
+  // bits 3:0 of every beat, the scan outputs in test mode
+  localparam bit [63:0] SCAN_BEAT_BITS = 64'h000f_000f_000f_000f;
+
   localparam int FLUSH_COMMAND = 0;
   localparam int FLUSH_IDLE = 1;
 
@@ -41,6 +44,9 @@ module hakodate_clu_tb;
   wire tx_frame;
   wire [15:0] tx_data;
 
+  // test mode puts the link receiver on clk
+  wire link_clock = test_mode ? clk : rx_clk;
+
   hakodate_clu dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -62,11 +68,12 @@ module hakodate_clu_tb;
     .sck(spi_sck),
     .cs_n(spi_cs_n),
     .mosi(spi_mosi),
-    .miso(spi_miso)
+    .miso(spi_miso),
+    .test_clock(clk)
   );
 
   link_driver u_link (
-    .rx_clk(rx_clk),
+    .rx_clk(link_clock),
     .rx_frame(rx_frame),
     .rx_data(rx_data)
   );
@@ -77,7 +84,8 @@ module hakodate_clu_tb;
     .tx_clk(tx_clk),
     .tx_frame(tx_frame),
     .tx_data(tx_data),
-    .spi_miso(spi_miso)
+    .spi_miso(spi_miso),
+    .test_mode(test_mode)
   );
 
   real clk_period_ns = 8.695;
@@ -402,6 +410,7 @@ module hakodate_clu_tb;
   // scored random traffic over several flush intervals
   task automatic test_random();
     longint base;
+    longint high_bases[2] = '{'h1_fe80, 'h7_fd00};
 
     // four-hit clusters at full rate, equal clusters on sensors 0 and 2
     configure(4, 2, 0);
@@ -450,6 +459,22 @@ module hakodate_clu_tb;
     end
     pool_send(2);
     end_interval("random groups across the time wrap", FLUSH_COMMAND);
+
+    // across time bits 17 and 19, with a window wide enough to cross 512-tick boundaries
+    configure(40, 3, 0);
+    foreach (high_bases[i]) begin
+      base = high_bases[i];
+      for (int b = 0; b < 40; b++) begin
+        int s;
+        int slot;
+        s = (b + i) % 4;
+        slot = traffic.pick_slot(s, 1024);
+        traffic.add_group(s, 8 * (slot % 32), 8 * (slot / 32), base + 16 * b + pick(0, 8), base, pick(2, 16),
+                  pick(0, 40), 3, 0, 20);
+      end
+      pool_send(2);
+      end_interval($sformatf("random groups from 0x%05h", 20'(base)), FLUSH_COMMAND);
+    end
 
     // a short window and delay
     configure(2, 1, 3);
@@ -641,11 +666,135 @@ module hakodate_clu_tb;
     check_counters("sorter");
   endtask
 
+  // a hit placed along one axis and across the other
+  function automatic bit [47:0] axis_hit(int sensor, bit vertical, int along, int across, int tot, longint stamp);
+    if (vertical) return make_hit(2'(sensor), 8'(across), 8'(along), 10'(tot), 20'(stamp));
+    return make_hit(2'(sensor), 8'(along), 8'(across), 10'(tot), 20'(stamp));
+  endfunction
+
+  // One box per bank entry, each a line of four pixels, three pixels apart
+  // along one axis. A probe in each gap joins one neighbour and misses the
+  // other by two pixels. Then one gap is bridged into a merge, and one between
+  // two heavy boxes into a refused merge. Over eight rounds the row is rotated,
+  // mirrored and its probes swapped, so every entry meets each edge bit set
+  // and clear on both of its sides.
+  task automatic box_row(int sensor, bit vertical, int round, longint t);
+    int start;
+    int across;
+    int position[MAX_ENTRIES];
+    int column[MAX_ENTRIES];
+    bit join_left[MAX_ENTRIES];
+    bit mirror;
+    bit upward;
+    int merged_gap;
+    int refused_gap;
+    int hit_number;
+
+    mirror = round % 2;
+    start = round % 8 < 4 ? 2 : 70;
+    if (mirror) start = 255 - 3 * (entries - 1) - start;
+    for (int e = 0; e < entries; e++) begin
+      position[e] = (e + (round % 8 < 4 ? 0 : entries / 2)) % entries;
+      if (mirror) position[e] = entries - 1 - position[e];
+    end
+    for (int q = 0; q < entries; q++) column[q] = start + 3 * q;
+    for (int g = 0; g < entries - 1; g++) join_left[g] = ((g % 2) ^ ((round % 4) / 2)) == 0;
+    across = pick(1, 251);
+    upward = (sensor + round) % 2;
+    merged_gap = (5 * round + sensor + 1) % (entries - 1);
+    refused_gap = (merged_gap + (entries - 1) / 2) % (entries - 1);
+
+    // first hits in entry order, then the rest of each line
+    for (int e = 0; e < entries; e++)
+      send(axis_hit(sensor, vertical, column[position[e]], upward ? across : across + 3, pick(1, 1023), t + e));
+    hit_number = 0;
+    for (int e = 0; e < entries; e++)
+      for (int i = 1; i < 4; i++) begin
+        send(axis_hit(sensor, vertical, column[position[e]], upward ? across + i : across + 3 - i, pick(1, 1023),
+                      t + 16 + hit_number * 48 / (3 * entries)));
+        hit_number++;
+      end
+
+    // heavy boxes on both sides of the refused gap
+    for (int i = 0; i < 28; i++)
+      send(axis_hit(sensor, vertical, column[refused_gap + i % 2], across + (i / 2) % 4, pick(1, 1023), t + 64 + i));
+
+    // gap probes
+    for (int g = 0; g < entries - 1; g++)
+      send(axis_hit(sensor, vertical, column[g] + (join_left[g] ? 1 : 2), g % 2 ? across + 3 : across, pick(1, 1023),
+                    t + 96 + 2 * g));
+
+    // bridges through the column each gap has left
+    send(axis_hit(sensor, vertical, column[merged_gap] + (join_left[merged_gap] ? 2 : 1), across + 1, pick(1, 1023),
+                  t + 128));
+    send(axis_hit(sensor, vertical, column[refused_gap] + (join_left[refused_gap] ? 2 : 1), across + 2, pick(1, 1023),
+                  t + 129));
+  endtask
+
+  // Rows on every sensor and both axes, in four intervals that each cross
+  // one of the time bits 17, 18, 19 and the wrap. Slots 320 ticks apart put
+  // some rows across a 512-tick boundary and keep each sensor's rows apart
+  // by more than the window.
+  task automatic box_rows();
+    longint base;
+    configure(120, 2, 0);
+    for (int i = 0; i < 4; i++) begin
+      base = (longint'(1) << (17 + i)) - 2560;
+      for (int z = 0; z < 16; z++) box_row(z % 4, (z / 4) % 2, 2 * i + z / 8, base + 320 * z);
+      end_interval($sformatf("box rows across 0x%05h", 20'(base + 2560)), FLUSH_COMMAND);
+    end
+  endtask
+
+  // pairs that meet across a 512-tick boundary, at and beyond the window, on every sensor
+  task automatic boundary_pairs(longint boundary);
+    longint first_time[6] = '{-3, -4, 4, 5, 6, -1};
+    longint second_time[6] = '{2, 2, 0, 0, 0, -3};
+    configure(5, 2, 0);
+
+    // the bucket before the boundary, then the one after it
+    for (int s = 0; s < 4; s++)
+      foreach (first_time[p])
+        if (first_time[p] < 0) begin
+          send(make_hit(2'(s), 8'(20 + 10 * p + 40 * s), 50, 10'(pick(1, 1023)), 20'(boundary + first_time[p])));
+          if (second_time[p] < 0)
+            send(make_hit(2'(s), 8'(21 + 10 * p + 40 * s), 50, 10'(pick(1, 1023)), 20'(boundary + second_time[p])));
+        end
+    for (int s = 0; s < 4; s++)
+      foreach (first_time[p])
+        if (first_time[p] >= 0)
+          send(make_hit(2'(s), 8'(20 + 10 * p + 40 * s), 50, 10'(pick(1, 1023)), 20'(boundary + first_time[p])));
+    for (int s = 0; s < 4; s++)
+      foreach (second_time[p])
+        if (second_time[p] >= 0)
+          send(make_hit(2'(s), 8'(21 + 10 * p + 40 * s), 50, 10'(pick(1, 1023)), 20'(boundary + second_time[p])));
+    end_interval($sformatf("pairs across 0x%05h", 20'(boundary)), FLUSH_COMMAND);
+  endtask
+
+  // Lapses and forced closes with the high time bits set. Only hits on
+  // sensor 0 move on, so the other sensors' clusters close by lapse alone,
+  // and their records must leave before the flush.
+  task automatic lapse_at(longint base);
+    bit [63:0] expected[$];
+    configure(8, 2, 0);
+    for (int s = 1; s < 4; s++)
+      for (int i = 0; i < 4; i++)
+        send(make_hit(2'(s), 8'(50 * s + i % 2), 8'(50 + i / 2), 10'(pick(1, 1023)), 20'(base + i / 2)));
+    for (int c = 0; c < entries + 2; c++)
+      send(make_hit(3, 8'(8 * c), 200, 10'(pick(1, 1023)), 20'(base + c / 2)));
+    for (int i = 1; i <= 5; i++) send(make_hit(0, 8'(20 * i), 20, 10'(pick(1, 1023)), 20'(base + 64 * i)));
+    settle();
+    model.take_records(expected);
+    check_records($sformatf("lapse at 0x%05h, before the flush", 20'(base)), expected);
+    end_interval($sformatf("lapse at 0x%05h", 20'(base)), FLUSH_COMMAND);
+  endtask
+
   // the cluster pipeline's directed cases
   task automatic test_cluster();
     longint t;
     longint unsigned forced;
     longint unsigned forced_before;
+    longint boundaries[5] = '{'h0_3200, 'h2_0000, 'h4_0000, 'h8_0000, 'h10_0000};
+    longint lapse_bases[5] = '{'h2_0100, 'h4_0100, 'h8_0100, 'he_0100, 'h1_ffc0};
 
     configure(10, 2, 0);
 
@@ -759,6 +908,11 @@ module hakodate_clu_tb;
     send(make_hit(2, 11, 10, 400, 20'(t + entries + 1)));
     send(make_hit(2, 21, 10, 500, 20'(t + entries + 1)));
     end_interval("forced close on a tie", FLUSH_COMMAND);
+
+    // every entry of every bank, at box and window edges
+    box_rows();
+    foreach (boundaries[i]) boundary_pairs(boundaries[i]);
+    foreach (lapse_bases[i]) lapse_at(lapse_bases[i]);
 
     final_interval("cluster");
     check_counters("cluster");
@@ -1161,6 +1315,8 @@ module hakodate_clu_tb;
 
   task automatic test_spi();
     bit [15:0] data;
+    bit [15:0] low;
+    bit [15:0] high;
     realtime start;
     bit [6:0] unmapped[8] = '{7'h05, 7'h06, 7'h07, 7'h0b, 7'h1f, 7'h3c, 7'h40, 7'h7f};
 
@@ -1248,6 +1404,23 @@ module hakodate_clu_tb;
     pool_send();
     end_interval("traffic for the counters", FLUSH_COMMAND);
     check_counters("spi");
+
+    // Late hits take two counters past 16 bits. A high half read returns
+    // what the last low-half read of any counter took.
+    send(make_hit(1, 10, 10, 10, 20'h8_0000));
+    for (int i = 0; i < 65600; i++) send(make_hit(2, 8'(i), 8'(i >> 8), 10'(i), 20'h0_0000));
+    end_interval("late hits past 16 bits of the counters", FLUSH_COMMAND);
+    read_register(COUNTER_BASE + 7'(2 * LATE_DROPS), low);
+    read_register(COUNTER_BASE + 7'(2 * FLUSHES + 1), high);
+    if ({high, low} != 32'(model.counter[LATE_DROPS]))
+      fail($sformatf("late_drops low half and a flushes high half read 0x%04h_%04h, expected 0x%08h", high, low,
+                     model.counter[LATE_DROPS]));
+    read_register(COUNTER_BASE + 7'(2 * FLUSHES), low);
+    read_register(COUNTER_BASE + 7'(2 * HITS_IN + 1), high);
+    if (high != 16'(model.counter[FLUSHES] >> 16) || low != 16'(model.counter[FLUSHES]))
+      fail($sformatf("flushes low half and a hits_in high half read 0x%04h_%04h, expected 0x%08h", high, low,
+                     model.counter[FLUSHES]));
+    check_counters("counters past 16 bits");
     write_register(COMMAND, 16'h0004);
     for (int n = 0; n < COUNTERS; n++) model.counter[n] = 0;
     u_tx.since_reset = 0;
@@ -1300,6 +1473,54 @@ module hakodate_clu_tb;
     check_counters("bist");
   endtask
 
+  // Switch while clk and rx_clk are both low, so the clock muxes make no
+  // extra edge. Leaving test mode with spi_cs_n high clears the SPI frame.
+  task automatic set_test_mode(bit value);
+    do @(negedge clk);
+    while (rx_clk);
+    test_mode = value;
+  endtask
+
+  // test_mode with scan_en low: the link and SPI domains run on clk
+  task automatic test_test_mode();
+    bit [63:0] expected[$];
+    bit [63:0] got[$];
+    longint unsigned stamps[$];
+    bit [15:0] data;
+
+    configure(6, 2, 4);
+
+    // one frame for each entry into test mode, as nothing clears it there
+    set_test_mode(1);
+    u_spi.clocked_transfer(1, ID, 16'h0, data);
+    set_test_mode(0);
+    wait_cycles(4);
+    if (data !== ID_VALUE) fail($sformatf("test mode: read of ID clocked by clk gave 0x%04h", data));
+    expect_register(WINDOW, 16'h0006, "test mode: window after a clocked read");
+
+    set_test_mode(1);
+    u_spi.clocked_transfer(0, WINDOW, 16'h0021, data);
+    model.set_window(16'h0021);
+
+    // hits sent on clk, records closed by the idle flush
+    wait_cycles(16);
+    traffic.add_square_traffic(20'h0_6000, 8, 1, 8);
+    pool_send();
+    flush_model_records(FLUSH_IDLE, expected);
+    wait_records(expected.size());
+    collect(got, stamps);
+    foreach (expected[i]) expected[i] &= ~SCAN_BEAT_BITS;
+    foreach (got[i]) got[i] &= ~SCAN_BEAT_BITS;
+    report_difference("test mode: records of hits sent on clk, bits 3:0 of each beat aside", expected, got);
+    set_test_mode(0);
+    wait_cycles(4);
+
+    expect_register(WINDOW, 16'h0021, "test mode: window written by a frame clocked by clk");
+    check_counters("test mode");
+    final_interval("test mode");
+    check_counters("test mode");
+  endtask
+
   initial begin
     $timeformat(-9, 1, " ns", 12);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1330,6 +1551,7 @@ module hakodate_clu_tb;
       "reset_rst": test_reset_rst();
       "spi": test_spi();
       "bist": test_bist();
+      "test_mode": test_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

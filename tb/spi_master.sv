@@ -4,7 +4,8 @@ module spi_master (
   output logic sck,
   output logic cs_n,
   output logic mosi,
-  input  logic miso
+  input  logic miso,
+  input  logic test_clock
 );
 
   real half_ns = 40.0;
@@ -53,6 +54,25 @@ module spi_master (
     request = 1;
     wait (!request);
     read_data = result;
+  endtask
+
+  // In test mode the target runs on clk, so a frame is clocked by test_clock
+  // with spi_sck held low. Bit 0 goes out at once, for the first rising edge.
+  task automatic clocked_transfer(input bit read, input bit [6:0] address, input bit [15:0] data,
+                                  output bit [15:0] read_data);
+    bit [31:0] frame;
+    frame = {read, address, 8'h00, data};
+    read_data = 0;
+    cs_n = 0;
+    for (int i = 0; i < 32; i++) begin
+      mosi = frame[31 - i];
+      @(posedge test_clock);
+      if (i >= 16) read_data = {read_data[14:0], miso};
+      @(negedge test_clock);
+    end
+    mosi = 0;
+    repeat (4) @(negedge test_clock);
+    cs_n = 1;
   endtask
 
 endmodule

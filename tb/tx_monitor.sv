@@ -6,8 +6,12 @@ module tx_monitor (
   input logic        tx_clk,
   input logic        tx_frame,
   input logic [15:0] tx_data,
-  input logic        spi_miso
+  input logic        spi_miso,
+  input logic        test_mode
 );
+
+  // tx_data[3:0] carry the scan chain tails in test mode
+  localparam bit [15:0] SCAN_BITS = 16'h000f;
 
   bit [63:0] records[$];
   longint unsigned stamps[$];
@@ -23,6 +27,7 @@ module tx_monitor (
   int high_cycles = 0;
   bit last_clock = 0;
   bit [16:0] last_output = 0;
+  bit [16:0] output_mask;
 
   function automatic void fail(string text);
     errors++;
@@ -46,7 +51,7 @@ module tx_monitor (
           stamps.push_back(start_cycle);
           beat = 0;
         end
-      end else if (tx_data != 0) begin
+      end else if ((tx_data & ~(test_mode ? SCAN_BITS : 16'h0)) != 0) begin
         fail($sformatf("tx_data 0x%04h while idle", tx_data));
       end
     end
@@ -56,6 +61,7 @@ module tx_monitor (
   // edge sits mid-beat; this backs the multicycle exception on tx_data.
   always @(posedge clk) begin
     cycle++;
+    output_mask = test_mode ? ~{1'b0, SCAN_BITS} : '1;
     if (!rst_n) begin
       since_reset = 0;
       beat = 0;
@@ -65,10 +71,10 @@ module tx_monitor (
       high_cycles++;
       if (high_cycles >= 4) armed = 1;
     end else begin
-      if ({tx_frame, tx_data} != last_output && !(last_clock && !tx_clk))
+      if ((({tx_frame, tx_data} ^ last_output) & output_mask) != 0 && !(last_clock && !tx_clk))
         fail($sformatf("tx_frame/tx_data changed from %05h to %05h while tx_clk went %b to %b",
                        last_output, {tx_frame, tx_data}, last_clock, tx_clk));
-      if ($isunknown({tx_clk, tx_frame, tx_data, spi_miso}))
+      if ($isunknown({tx_clk, tx_frame, tx_data & ~(test_mode ? SCAN_BITS : 16'h0), spi_miso}))
         fail($sformatf("unknown output: tx_clk %b tx_frame %b tx_data %h spi_miso %b", tx_clk, tx_frame, tx_data, spi_miso));
     end
     last_clock = tx_clk;
