@@ -339,15 +339,18 @@ module hakodate_clu_tb;
   // peak workload: 50 Mhit/s of four-hit clusters on all four sensors
   task automatic test_workload();
     bit [63:0] expected[$];
+    bit [63:0] marker_closes[$];
     bit [63:0] got[$];
     longint unsigned stamps[$];
     longint unsigned flush_cycle;
     longint unsigned first_stamp;
+    longint unsigned end_stamp;
     longint unsigned last_stamp;
     longint unsigned burst_hits;
     realtime start;
     realtime stop;
     int first_index;
+    int end_index;
     int back_to_back;
     longint unsigned widest_gap;
     string gaps;
@@ -367,39 +370,57 @@ module hakodate_clu_tb;
     wait_cycles(2 * 16 + 16);
     flush_cycle = u_tx.cycle;
     wait_cycles(48);
-    model.idle_flush();
+
+    // Issue the held hits in the model ahead of its flush, to tell apart the
+    // clusters that only the flush marker closes.
+    model.drain();
+    model.run_stream();
     model.take_records(expected);
+    model.idle_flush();
+    model.take_records(marker_closes);
+    expected = {expected, marker_closes};
     wait_records(expected.size());
     collect(got, stamps);
     report_difference("workload", expected, got);
 
-    // The output link carries one four-hit record per 8 clk, one hit per 2 clk,
-    // so records leave back to back only while the banks keep that rate.
+    // burst window
     first_index = -1;
-    burst_hits = 0;
     foreach (stamps[i]) begin
-      if (stamps[i] < flush_cycle) continue;
-      if (first_index < 0) begin
+      if (stamps[i] >= flush_cycle) begin
         first_index = i;
-        first_stamp = stamps[i];
-      end else begin
-        burst_hits += got[i][24:20];
+        break;
       end
-      last_stamp = stamps[i];
     end
-    if (first_index < 0 || burst_hits == 0) begin
-      fail("workload: no records after the idle flush");
+    end_index = stamps.size() - marker_closes.size() - 1;
+
+    // The rate runs from the first record of the burst to the last one closed
+    // before the flush marker, over the hits of the records after the first.
+    // Clusters still open at the last hit close only at the marker, after a
+    // delay that does not grow with the burst, so their records are left out
+    // and the delay is printed apart. The link sends a four-hit record every
+    // 8 clk, the issue rate itself, so the figure never reads below 2.0, and a
+    // backlog in the output queue at the first record can hide a few lost slots.
+    if (first_index < 0 || end_index <= first_index) begin
+      fail("workload: no records closed before the flush marker");
     end else begin
-      $display("burst of %0d hits in %0d clk cycles after the idle flush", burst_hits, last_stamp - first_stamp);
+      first_stamp = stamps[first_index];
+      end_stamp = stamps[end_index];
+      last_stamp = stamps[stamps.size() - 1];
+      burst_hits = 0;
+      for (int i = first_index + 1; i <= end_index; i++) burst_hits += got[i][24:20];
       for (int i = first_index + 1; i < stamps.size(); i++) begin
         if (stamps[i] - stamps[i - 1] == 8) back_to_back++;
         else if (gaps.len() < 300) gaps = {gaps, $sformatf(" %0d:%0d", i - first_index, stamps[i] - stamps[i - 1])};
         if (stamps[i] - stamps[i - 1] > widest_gap) widest_gap = stamps[i] - stamps[i - 1];
       end
-      $display("burst: %0d records, %0d of them 8 clk after the one before, widest spacing %0d clk",
-               stamps.size() - first_index, back_to_back, widest_gap);
+      $display("burst: %0d records, the last %0d closed at the flush marker", stamps.size() - first_index,
+               marker_closes.size());
+      $display("burst: %0d hits in %0d clk cycles up to the last record before the marker", burst_hits,
+               end_stamp - first_stamp);
+      $display("burst: %0d records 8 clk after the one before, widest spacing %0d clk", back_to_back, widest_gap);
       $display("burst: record number and spacing where not 8 clk:%s", gaps);
-      $display("FIGURE cycles_per_hit %0.3f", real'(last_stamp - first_stamp) / real'(burst_hits));
+      $display("FIGURE cycles_per_hit %0.3f", real'(end_stamp - first_stamp) / real'(burst_hits));
+      $display("FIGURE flush_delay_cycles %0d", longint'(last_stamp - end_stamp) - 8 * marker_closes.size());
     end
     $display("FIGURE lost_hits %0d", longint'(hits_sent) - longint'(hits_recorded));
     $display("FIGURE steady_from_ns %0.0f", start + (delay + 2) * 32 * 2 * RX_PERIOD_NS);
