@@ -1,6 +1,9 @@
 GATESYN = gatesyn
 EQCHECK = eqcheck
 export OPENROAD_EXE = $(shell command -v laypnr)
+# estimates from the extraction rules in every step of the flow
+export LAYER_PARASITICS_FILE = $(abspath tools/parasitics.tcl)
+TOOL_HOOKS = tools/parasitics.tcl
 SYNTH_THREADS = 8
 
 # synthesis
