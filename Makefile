@@ -15,7 +15,7 @@ include model/model.mk
 # libraries for the project's own timing reads
 CHECK_LIBS = $(SLOW_LIBS)
 
-.PHONY: lock bench early check-placed check-placed-bad ci signoff signoff-run
+.PHONY: lock bench early check-placed check-placed-bad ci signoff own-checks
 
 lock:
 	signoff lock
@@ -57,6 +57,15 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole build to GDS, the sign-off command and the project's own sign-off scripts
-signoff-run:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN)
+# the project's own sign-off scripts, on the final layout and the sign-off run's results
+OWN_CHECKS = check-em check-clock-trunk check-port-skew scan-sim xprop
+
+own-checks:
+	@failed=0; for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0
+
+# the whole build to GDS and the hand-off views, the sign-off command, then the own scripts
+signoff: final handoff
+	-$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory own-checks

@@ -48,10 +48,32 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# clock tree
+# Clocks obey the cells' fanout limit of 8 too, so leaf clusters stay at 8 sinks.
+# No buffer distance is set: at 100 um the clk tree grew to 44 levels and 3.3 to 4.0 ns of latency,
+# against 12 levels and 1.9 to 2.6 ns when the tree builder spaces its own repeaters.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_finish.tcl
+# Port delays follow the built tree, so repair waits until the mode's constraints are read again in the hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export MODE_SDC_FILE = $(SDC_FILE)
+
+# timing repair, both corners
+export SETUP_SLACK_MARGIN = 0.05
+# hold into the SRAM pins needs more than the clock uncertainty
+export HOLD_SLACK_MARGIN = 0.1
+
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
 export OR_SEED = 7
 
 # finishing
+# plain fill cells only, because the decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

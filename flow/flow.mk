@@ -18,7 +18,20 @@ FLOORPLAN_ODB = $(FLOW_BUILD)/$(DESIGN).floorplan.odb
 FLOORPLAN_DEF = $(FLOW_BUILD)/$(DESIGN).floorplan.def
 PLACED_ODB = $(FLOW_BUILD)/$(DESIGN).placed.odb
 PLACED_DEF = $(FLOW_BUILD)/$(DESIGN).placed.def
+CTS_ODB = $(FLOW_BUILD)/$(DESIGN).cts.odb
+CTS_DEF = $(FLOW_BUILD)/$(DESIGN).cts.def
+GRT_ODB = $(FLOW_BUILD)/$(DESIGN).grt.odb
+GRT_DEF = $(FLOW_BUILD)/$(DESIGN).grt.def
+ROUTED_ODB = $(FLOW_BUILD)/$(DESIGN).routed.odb
+ROUTED_DEF = $(FLOW_BUILD)/$(DESIGN).routed.def
+ECO_ODB = $(FLOW_BUILD)/$(DESIGN).eco.odb
+ECO_DEF = $(FLOW_BUILD)/$(DESIGN).eco.def
+FINAL_DIR = $(FLOW_BUILD)/final
+FINAL_DEF = $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS = $(FINAL_DIR)/$(DESIGN).gds
+HANDOFF_DIR = build/handoff
 PICTURE = doc/images/layout_placed.png
+ROUTED_PICTURE = doc/images/layout.png
 
 # the platform appends to this list, so it is given on the command line in full
 FLOW_DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
@@ -27,11 +40,18 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow
        WORK_HOME=$(ORFS_WORK) FLOW_BUILD=$(abspath $(FLOW_BUILD)) NUM_CORES=8 \
        DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place picture utilization check_floorplan check_floorplan_bad place_report
+.PHONY: synth floorplan place cts grt route eco final handoff picture layout_picture utilization check_floorplan \
+        check_floorplan_bad place_report stage_report signoff-run
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
 place: $(PLACED_DEF)
+cts: $(CTS_DEF)
+grt: $(GRT_DEF)
+route: $(ROUTED_DEF)
+eco: $(ECO_DEF)
+final: $(FINAL_GDS)
 picture: $(PICTURE)
+layout_picture: $(ROUTED_PICTURE)
 
 # stages rerun when the content of their inputs or settings changes, not their dates
 SDC_FILES = $(sort $(SYNTH_SDC) $(wildcard $(dir $(SYNTH_SDC))*.sdc))
@@ -40,12 +60,27 @@ settings_synth = $(RTL_FILES) $(SYNTH_KEEP_MODULES)
 inputs_floorplan = $(SYNTH_NETLIST) $(SDC_FILES) flow/config.mk flow/die.tcl flow/pads.tcl \
                    flow/scan_swap.tcl flow/floorplan.tcl flow/macro_blockages.tcl flow/pdn.tcl
 settings_floorplan = $(FLOW_DONT_USE)
-inputs_place = $(FLOORPLAN_DEF) flow/config.mk flow/place.tcl flow/scan_stitch.tcl
+inputs_place = $(FLOORPLAN_DEF) flow/config.mk flow/place.tcl flow/scan_stitch.tcl $(TOOL_HOOKS)
 settings_place = $(FLOW_DONT_USE)
+inputs_cts = $(PLACED_DEF) flow/config.mk flow/clock_prepare.tcl flow/clock_finish.tcl $(TOOL_HOOKS)
+settings_cts = $(FLOW_DONT_USE)
+inputs_grt = $(CTS_DEF) flow/config.mk flow/route_layers.tcl $(TOOL_HOOKS)
+settings_grt = $(FLOW_DONT_USE)
+inputs_route = $(GRT_DEF) flow/config.mk flow/route_prepare.tcl $(TOOL_HOOKS)
+settings_route = $(FLOW_DONT_USE)
+inputs_eco = $(ROUTED_DEF) $(SDC_FILES) flow/eco.tcl $(TOOL_HOOKS)
+settings_eco = $(SLOW_LIBS) $(FAST_LIBS)
+inputs_final = $(ECO_DEF) flow/config.mk flow/seal_and_fill.py
+settings_final = $(FLOW_DONT_USE)
 
 $(STAMPS)/synth.sha: $(inputs_synth)
 $(STAMPS)/floorplan.sha: $(inputs_floorplan)
 $(STAMPS)/place.sha: $(inputs_place)
+$(STAMPS)/cts.sha: $(inputs_cts)
+$(STAMPS)/grt.sha: $(inputs_grt)
+$(STAMPS)/route.sha: $(inputs_route)
+$(STAMPS)/eco.sha: $(inputs_eco)
+$(STAMPS)/final.sha: $(inputs_final)
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(inputs_$*); echo '$(settings_$*)'; } | sha256sum > $@.new
@@ -77,12 +112,91 @@ $(PLACED_DEF): $(STAMPS)/place.sha
 	cp $(ORFS_RESULTS)/3_place.sdc $(FLOW_BUILD)/$(DESIGN).placed.sdc
 	FLOW_DB=$(PLACED_ODB) FLOW_DEF=$@ $(OPENROAD_EXE) -exit -no_init flow/write_def.tcl > $(FLOW_BUILD)/place_def.log 2>&1
 
+# clock tree: SRAM clock pins off the net, trees, SRAMs hung on the register tree, trunk rule, repair
+$(CTS_DEF): $(STAMPS)/cts.sha
+	rm -f $(ORFS_RESULTS)/4_*
+	cp $(PLACED_ODB) $(ORFS_RESULTS)/3_place.odb
+	cp $(FLOW_BUILD)/$(DESIGN).placed.sdc $(ORFS_RESULTS)/3_place.sdc
+	$(ORFS) do-cts > $(FLOW_BUILD)/cts.log 2>&1 || { tail -30 $(FLOW_BUILD)/cts.log; exit 1; }
+	cp $(ORFS_RESULTS)/4_cts.odb $(CTS_ODB)
+	cp $(ORFS_RESULTS)/4_cts.sdc $(FLOW_BUILD)/$(DESIGN).cts.sdc
+	FLOW_DB=$(CTS_ODB) FLOW_DEF=$@ $(OPENROAD_EXE) -exit -no_init flow/write_def.tcl > $(FLOW_BUILD)/cts_def.log 2>&1
+
+# global route with repair and antenna diodes
+$(GRT_DEF): $(STAMPS)/grt.sha
+	rm -f $(ORFS_RESULTS)/5_*
+	cp $(CTS_ODB) $(ORFS_RESULTS)/4_cts.odb
+	cp $(FLOW_BUILD)/$(DESIGN).cts.sdc $(ORFS_RESULTS)/4_cts.sdc
+	$(ORFS) do-grt > $(FLOW_BUILD)/grt.log 2>&1 || { tail -30 $(FLOW_BUILD)/grt.log; exit 1; }
+	cp $(ORFS_RESULTS)/5_1_grt.odb $(GRT_ODB)
+	cp $(ORFS_RESULTS)/5_1_grt.sdc $(FLOW_BUILD)/$(DESIGN).grt.sdc
+	FLOW_DB=$(GRT_ODB) FLOW_DEF=$@ $(OPENROAD_EXE) -exit -no_init flow/write_def.tcl > $(FLOW_BUILD)/grt_def.log 2>&1
+
+# fill cells and detailed route
+$(ROUTED_DEF): $(STAMPS)/route.sha
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route*
+	cp $(GRT_ODB) $(ORFS_RESULTS)/5_1_grt.odb
+	cp $(FLOW_BUILD)/$(DESIGN).grt.sdc $(ORFS_RESULTS)/5_1_grt.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(FLOW_BUILD)/route.log 2>&1 || { tail -30 $(FLOW_BUILD)/route.log; exit 1; }
+	cp $(ORFS_RESULTS)/5_route.odb $(ROUTED_ODB)
+	cp $(ORFS_RESULTS)/5_route.sdc $(FLOW_BUILD)/$(DESIGN).routed.sdc
+	FLOW_DB=$(ROUTED_ODB) FLOW_DEF=$@ $(OPENROAD_EXE) -exit -no_init flow/write_def.tcl > $(FLOW_BUILD)/route_def.log 2>&1
+
+# last timing and antenna repairs on the routed database, one corner at a time
+FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+            $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+            $(SRAM_LIB_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
+            $(SRAM_LIB_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
+
+ECO_RUN = FLOW_SLOW_LIBS="$(SLOW_LIBS)" FLOW_FAST_LIBS="$(FAST_LIBS)" FLOW_REPORTS=$(FLOW_BUILD)/eco \
+          PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/config.mk)"
+
+# functional mode first, then hold in shift mode on its result
+$(ECO_DEF): $(STAMPS)/eco.sha
+	mkdir -p $(FLOW_BUILD)/eco
+	$(ECO_RUN) FLOW_MODE=func FLOW_SDC=$(abspath constraints/func.sdc) FLOW_DB=$(ROUTED_ODB) \
+	  FLOW_ECO_DB=$(FLOW_BUILD)/eco/func.odb FLOW_ECO_DEF=$(FLOW_BUILD)/eco/func.def \
+	  $(OPENROAD_EXE) -exit -no_init -threads 8 flow/eco.tcl > $(FLOW_BUILD)/eco_func.log 2>&1 || { tail -30 $(FLOW_BUILD)/eco_func.log; exit 1; }
+	$(ECO_RUN) FLOW_MODE=shift FLOW_SDC=$(abspath constraints/shift.sdc) FLOW_DB=$(FLOW_BUILD)/eco/func.odb \
+	  FLOW_ECO_DB=$(ECO_ODB) FLOW_ECO_DEF=$@ \
+	  $(OPENROAD_EXE) -exit -no_init -threads 8 flow/eco.tcl > $(FLOW_BUILD)/eco_shift.log 2>&1 || { tail -30 $(FLOW_BUILD)/eco_shift.log; exit 1; }
+	cp $(FLOW_BUILD)/$(DESIGN).routed.sdc $(FLOW_BUILD)/$(DESIGN).eco.sdc
+
+KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+
+# final views: database, DEF written ahead of extraction, netlist, merged GDS, then seal ring and metal fill
+$(FINAL_GDS): $(STAMPS)/final.sha
+	rm -f $(ORFS_RESULTS)/6_*
+	cp $(ECO_ODB) $(ORFS_RESULTS)/5_route.odb
+	cp $(FLOW_BUILD)/$(DESIGN).eco.sdc $(ORFS_RESULTS)/5_route.sdc
+	$(ORFS) do-finish do-gds > $(FLOW_BUILD)/final.log 2>&1 || { tail -30 $(FLOW_BUILD)/final.log; exit 1; }
+	mkdir -p $(FINAL_DIR)
+	cp $(ORFS_RESULTS)/6_final.odb $(FINAL_DIR)/$(DESIGN).odb
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN).v
+	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_DIR)/$(DESIGN).sdc
+	mkdir -p $(FLOW_BUILD)/fill
+	$(KLAYOUT_KIT) -rd input=$(ORFS_RESULTS)/6_final.gds -rd output=$(FLOW_BUILD)/fill/sealed.gds -rd top=$(DESIGN) \
+	  -rd def_file=$(FINAL_DEF) -rd stage=seal -r flow/seal_and_fill.py > $(FLOW_BUILD)/fill/seal.log 2>&1
+	$(KLAYOUT_KIT) -rd output_file=$(FLOW_BUILD)/fill/metal.gds -rd no_activ \
+	  -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py $(FLOW_BUILD)/fill/sealed.gds > $(FLOW_BUILD)/fill/metal.log 2>&1
+	$(KLAYOUT_KIT) -rd input=$(FLOW_BUILD)/fill/metal.gds -rd output=$@.tmp -rd top=$(DESIGN) \
+	  -rd def_file=$(FINAL_DEF) -rd stage=fill -r flow/seal_and_fill.py > $(FLOW_BUILD)/fill/fill.log 2>&1
+	mv $@.tmp $@
+
 # picture of the placed layout
 $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 	@mkdir -p $(@D)
 	FLOW_DEF=$(PLACED_DEF) FLOW_IMAGE=$@ SRAM_LEF_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
+
+# picture of the routed layout
+$(ROUTED_PICTURE): $(FINAL_GDS) flow/picture.tcl
+	@mkdir -p $(@D)
+	FLOW_DEF=$(FINAL_DEF) FLOW_IMAGE=$@ FLOW_RESOLUTION=5.0 SRAM_LEF_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/layout_picture.log 2>&1
 
 # floorplan and scan targets on the placed design
 utilization: $(PLACED_DEF)
@@ -109,3 +223,38 @@ place_report: $(PLACED_DEF)
 	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	$(OPENROAD_EXE) -exit -no_init -threads 8 flow/place_report.tcl > $(FLOW_BUILD)/place_report.log 2>&1
 	grep -E 'worst slack|tns max|GRT-9041' $(FLOW_BUILD)/place_report.log
+
+# timing of a saved stage at one corner: make -f flow/flow.mk stage_report STAGE=routed CORNER=fast
+STAGE ?= routed
+CORNER ?= slow
+STAGE_LIBS = $(if $(filter fast,$(CORNER)),$(FAST_LIBS),$(SLOW_LIBS))
+STAGE_PARASITICS = $(if $(filter routed eco,$(STAGE)),extract,placement)
+
+stage_report:
+	FLOW_LIBS="$(STAGE_LIBS)" FLOW_DB=$(FLOW_BUILD)/$(DESIGN).$(STAGE).odb FLOW_SDC=$(abspath $(SYNTH_SDC)) \
+	FLOW_PARASITICS=$(STAGE_PARASITICS) FLOW_TREE=$(if $(filter placed,$(STAGE)),0,1) FLOW_SPEF=$(FLOW_BUILD)/$(STAGE)_$(CORNER).spef PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	$(OPENROAD_EXE) -exit -no_init -threads 8 flow/stage_report.tcl > $(FLOW_BUILD)/$(STAGE)_$(CORNER).rpt 2>&1
+	grep -E '^(worst slack|tns)' $(FLOW_BUILD)/$(STAGE)_$(CORNER).rpt
+
+# hand-off views: abstract, a timing model per corner, netlist, parasitics and constraints
+TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+           $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+           $(SRAM_LIB_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+           $(SRAM_LIB_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
+
+handoff: $(FINAL_GDS)
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/sdc
+	cp constraints/*.sdc $(HANDOFF_DIR)/sdc/
+	sed -i '/^set_driving_cell/d' $(HANDOFF_DIR)/sdc/board.sdc
+	for corner in slow typ fast; do \
+	  libs="$(SLOW_LIBS)"; test $$corner = typ && libs="$(TYP_LIBS)"; test $$corner = fast && libs="$(FAST_LIBS)"; \
+	  FLOW_LIBS="$$libs" FLOW_CORNER=$$corner FLOW_DB=$(FINAL_DIR)/$(DESIGN).odb FLOW_SDC=$(abspath $(HANDOFF_DIR))/sdc/func.sdc \
+	  HANDOFF_DIR=$(HANDOFF_DIR) DESIGN_NAME=$(DESIGN) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  $(OPENROAD_EXE) -exit -no_init -threads 8 flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN).sdc $(HANDOFF_DIR)/
+	ls $(HANDOFF_DIR)
+
+# the full sign-off, which takes the better part of an hour
+signoff-run:
+	signoff run signoff/hakodate_clu.toml --out build/signoff/hakodate_clu

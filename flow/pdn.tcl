@@ -1,6 +1,6 @@
 # strap sizes, to be set from the IR and EM results
 set rail_width 0.44
-set strap_width 6.0
+set strap_width 3.0
 set strap_pitch 100.0
 set strap_offset 25.0
 set ring_width 12.0

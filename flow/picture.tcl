@@ -6,4 +6,6 @@ read_lef $::env(SRAM_LEF_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 read_lef $::env(SRAM_LEF_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 read_def $::env(FLOW_DEF)
 
-save_image -resolution 3.0 $::env(FLOW_IMAGE)
+# routed layouts show every wire, so their picture is drawn coarser to stay small
+set resolution [expr {[info exists ::env(FLOW_RESOLUTION)] ? $::env(FLOW_RESOLUTION) : 3.0}]
+save_image -resolution $resolution $::env(FLOW_IMAGE)

@@ -8,6 +8,9 @@ from pathlib import Path
 
 # the clk trunk is routed at twice the minimum width
 WIDTH_FACTOR = 2.0
+# The router narrows the last stretch into a cell pin to the pin's own width (TAPER).
+# Such a stretch is pin access, not trunk wire, as long as it stays this short.
+PIN_ACCESS_UM = 2.0
 
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|clkbuf|inv|clkinv|dlygate\w*)_\d+$")
 CLOCK_GATE = re.compile(r"^sg13g2_(s?lgcp)_\d+$")
@@ -107,6 +110,10 @@ def routed_segments(words, scale):
                 if word in ("TAPER", "TAPERRULE"):
                     tapered = True
                     index += 2 if word == "TAPERRULE" else 1
+                    continue
+                # a patch is a rectangle around the last point, not a point of the wire
+                if word == "RECT":
+                    index = words.index(")", index) + 1
                     continue
                 if word == "(":
                     close = words.index(")", index)
@@ -225,7 +232,8 @@ def main():
             if layer not in minimum:
                 problems.append(f"{name}: wire on unknown layer {layer}")
                 continue
-            width = minimum[layer] if tapered else rule.get(layer, minimum[layer])
+            pin_access = tapered and abs(start_point[0] - end_point[0]) + abs(start_point[1] - end_point[1]) <= PIN_ACCESS_UM
+            width = minimum[layer] if tapered and not pin_access else rule.get(layer, minimum[layer])
             need = WIDTH_FACTOR * minimum[layer]
             share = width / need
             if narrowest is None or share < narrowest[0]:

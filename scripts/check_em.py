@@ -13,6 +13,8 @@ from pathlib import Path
 POWER_SCALE = 1.25
 DERATE = 0.5
 NODE_REACH = 5.0
+OUTLINE_BIN = 20.0
+RAIL_OVERHANG = 0.25
 
 
 class CheckError(Exception):
@@ -179,7 +181,8 @@ def read_def(path, nets, cut_layers, cells):
             if instance != "PIN":
                 instance_pins[instance.replace("\\", "")].append((net, pin))
 
-    # supply pins of pads and macros, placed
+    # supply pins of pads and macros, placed, and the outlines of the cells that the grid feeds by abutment
+    outlines = defaultdict(list)
     section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
     for entry in section.group(1).split(";") if section else []:
         words = entry.split()
@@ -187,6 +190,13 @@ def read_def(path, nets, cut_layers, cells):
             continue
         name = words[1].replace("\\", "")
         placement = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
+        if placement and name not in instance_pins and placement.group(3) in ORIENTATIONS:
+            size = cells[words[2]][0]
+            origin = (float(placement.group(1)) * scale, float(placement.group(2)) * scale)
+            box = place_box([0.0, 0.0, size[0], size[1]], origin, placement.group(3), size)
+            for column in range(int(box[0] // OUTLINE_BIN), int(box[2] // OUTLINE_BIN) + 1):
+                for row in range(int(box[1] // OUTLINE_BIN), int(box[3] // OUTLINE_BIN) + 1):
+                    outlines[column, row].append(box)
         if name not in instance_pins or not placement or placement.group(3) not in ORIENTATIONS:
             continue
         size, pins = cells[words[2]]
@@ -209,7 +219,20 @@ def read_def(path, nets, cut_layers, cells):
             for layer, *values in re.findall(r"LAYER\s+(\S+)(?:\s+MASK\s+\d+)?(?:\s+SPACING\s+\d+)?\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", port):
                 box = [float(value) * scale for value in values]
                 rects[net.group(1)][layer].append(place_box(box, origin, placement.group(3), (0.0, 0.0)))
-    return scale, via_shapes, rects, placed_vias
+    return scale, via_shapes, rects, placed_vias, outlines
+
+
+def in_cells(segment, outlines):
+    # Both ends within cell outlines: the pin shapes of a standard cell run between its rails and reach
+    # 0.22 um past the outline into the rail that it shares with the next row, and the pads' own supply
+    # rails run from pad to pad through the ring.
+    def held(x, y):
+        for column in (int((x - RAIL_OVERHANG) // OUTLINE_BIN), int((x + RAIL_OVERHANG) // OUTLINE_BIN)):
+            for row in (int((y - RAIL_OVERHANG) // OUTLINE_BIN), int((y + RAIL_OVERHANG) // OUTLINE_BIN)):
+                if any(inside((x, y), box, RAIL_OVERHANG) for box in outlines.get((column, row), [])):
+                    return True
+        return False
+    return all(held(x, y) for x, y in segment["points"])
 
 
 def def_via(words, scale, cut_layers):
@@ -416,7 +439,7 @@ def main():
             if not Path(arguments.def_file).is_file():
                 raise CheckError(f"{arguments.def_file}: missing")
             cells = read_cell_pins([path for path in arguments.cell_lef if Path(path).is_file()])
-            _, def_vias, rects, placed = read_def(arguments.def_file, set(arguments.nets), cut_layers, cells)
+            _, def_vias, rects, placed, outlines = read_def(arguments.def_file, set(arguments.nets), cut_layers, cells)
     except (CheckError, OSError) as error:
         print(f"FAIL {error}")
         return 2
@@ -453,8 +476,8 @@ def main():
             lower, upper = segment["layers"]
             milliamperes = abs(segment["amperes"]) * 1e3 * POWER_SCALE
             ends = [(layer, round(x, 3), round(y, 3)) for layer, (x, y) in zip(segment["layers"], segment["points"])]
-            if lower == upper and any(end in pin_nodes[net] for end in ends) and not segment["width"] \
-                    and wire_width(segment, rects[net].get(lower, [])) is None:
+            if lower == upper and not segment["width"] and wire_width(segment, rects[net].get(lower, [])) is None \
+                    and (any(end in pin_nodes[net] for end in ends) or in_cells(segment, outlines)):
                 cell_pins += 1
                 continue
             if lower == upper:
@@ -525,7 +548,7 @@ def main():
         print(f"FAIL {len(over)} of {checked} segments over the derated limit, {len(unmatched)} not matched")
         return 1
     if cell_pins:
-        print(f"note: {cell_pins} stubs into the loads' own supply pins are not grid wires and are left out")
+        print(f"note: {cell_pins} pieces of the cells' and pads' own supply pins are not grid wires and are left out")
     print(f"PASS {checked} segments within {DERATE:g} of DCCURRENTDENSITY at {POWER_SCALE:g} times the current")
     return 0
 

@@ -262,7 +262,6 @@ def check_chains(design, report):
                         pending.append(output)
         return found
 
-    selects = reached(net_of.get((find_component(design, "u_pad_test_mode"), "p2c")), "S")
     lengths = []
     seen = set()
     for chain in range(CHAINS):
@@ -270,21 +269,18 @@ def check_chains(design, report):
         tail = find_component(design, "u_pad_tx_data_%d" % chain)
         net = net_of.get((head, "p2c"))
         members = []
-        end = None
         while net is not None and len(members) <= len(scan):
             following = [component for component in reached(net, "SCD") if component in scan]
             if len(following) == 1:
                 members.append(following[0])
                 net = net_of.get((following[0], "Q"))
             else:
-                muxes = reached(net, "A1")
-                end = muxes[0] if len(muxes) == 1 and not following else None
                 net = None
-        mux_output = net_of.get((end, "X")) if end else None
-        good_tail = mux_output is not None and tail in reached(mux_output, "c2p") and end in selects
-        report.result("chain %d" % chain, bool(members) and good_tail,
+        # the last flop is the pad register itself, so it drives the tail pad with no mux between
+        good_tail = bool(members) and tail in reached(net_of.get((members[-1], "Q")), "c2p")
+        report.result("chain %d" % chain, good_tail,
                       "%d flops from rx_data[%d], %s tx_data[%d]"
-                      % (len(members), chain, "through its mux to" if good_tail else "not reaching", chain))
+                      % (len(members), chain, "ending on the pad register of" if good_tail else "not reaching", chain))
         edges = [falling_edge(design, net_of, member) for member in members]
         report.result("chain %d edges" % chain, edges == sorted(edges, reverse=True),
                       "%d falling-edge flops, all at the head" % sum(edges) if edges == sorted(edges, reverse=True)

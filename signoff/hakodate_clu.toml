@@ -87,9 +87,8 @@ reason = "the pad reset is sampled by a two-flop synchronizer in the clk and rx_
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["tx_data[0]", "tx_data[1]", "tx_data[2]", "tx_data[3]"]
 stage = "layout"
-reason = "scan flops, chains and the test mux ahead of the scan outputs on tx_data[3:0] are added in the layout flow"
+reason = "the layout flow swaps every flop for a scan flop and stitches four chains that end on the tx_data[3:0] output registers"
 
 [power]
 workload = "test=workload"

@@ -1,0 +1,244 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc pad_inst {port} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match u_pad_$port.* [$inst getName]] && [string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+    }
+    utl::error FLW 941 "no pad for $port"
+}
+
+proc pad_net {port pin} {
+    return [[[pad_inst $port] findITerm $pin] getNet]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# the net that a clock load passes its clock on to, or NULL at a sink
+proc clock_onward {iterm} {
+    set master [[$iterm getInst] getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^sg13g2_(buf|clkbuf|inv|clkinv|dlygate\w*)_\d+$} [$master getName]] && $pin eq "A"} {
+        return [output_net [$iterm getInst]]
+    }
+    if {[string match sg13g2_slgcp_* [$master getName]] && $pin eq "CLK"} {
+        return [output_net [$iterm getInst]]
+    }
+    return NULL
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc sink_count {net} {
+    global sink_counts
+    set name [$net getName]
+    if {[info exists sink_counts($name)]} {
+        return $sink_counts($name)
+    }
+    set count 0
+    foreach iterm [net_loads $net] {
+        set onward [clock_onward $iterm]
+        if {$onward eq "NULL"} {
+            incr count
+        } else {
+            incr count [sink_count $onward]
+        }
+    }
+    set sink_counts($name) $count
+    return $count
+}
+
+# the mode's constraints, with the tree built
+set ::clock_tree_built 1
+source $::env(MODE_SDC_FILE)
+estimate_parasitics -placement
+
+# ungated clk tree nets of rising polarity, each with its driver
+set tree_nets {}
+set pending [list [list [pad_net clk p2c] 0]]
+while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net inverted
+    set pending [lrange $pending 1 end]
+    foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_(buf|clkbuf|inv|clkinv)_} [[$inst getMaster] getName] -> kind]} {
+            continue
+        }
+        set onward [clock_onward $iterm]
+        if {$onward eq "NULL"} {
+            continue
+        }
+        set polarity [expr {[string match *inv $kind] ? !$inverted : $inverted}]
+        if {!$polarity} {
+            lappend tree_nets [list $onward $inst]
+        }
+        lappend pending [list $onward $polarity]
+    }
+}
+utl::info FLW 942 "[llength $tree_nets] rising nets on the ungated clk tree"
+
+# registers within a few cells of a macro's pins, those that launch into it and those that capture from it
+proc partner_registers {macro} {
+    set found {}
+    set visited {}
+    set pending {}
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend pending [list $net [$iterm isOutputSignal] 0]
+        }
+    }
+    while {[llength $pending] > 0} {
+        lassign [lindex $pending 0] net forward depth
+        set pending [lrange $pending 1 end]
+        if {[dict exists $visited [$net getName]] || $depth > 4} {
+            continue
+        }
+        dict set visited [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] == $forward} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_sdfrbp* $master]} {
+                lappend found $inst
+            } elseif {![string match RM_IHPSG13_* $master]} {
+                foreach other [$inst getITerms] {
+                    if {[$other getNet] ne "NULL" && [$other isOutputSignal] == $forward && [[$other getNet] getSigType] eq "SIGNAL"} {
+                        lappend pending [list [$other getNet] $forward [expr {$depth + 1}]]
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+proc pin_arrival {inst pin} {
+    return [get_property [get_pins [get_full_name [get_cells [$inst getName]]]/$pin] arrival_max_rise]
+}
+
+# Each SRAM gets a buffer of its own, hung where the tree's arrival plus that buffer matches
+# the mean clock arrival of its partner registers, so their hold and setup see no skew.
+set sram_pins {}
+foreach entry $::sram_clock_pins {
+    lassign $entry inst_name pin_name
+    dict lappend sram_pins $inst_name $pin_name
+}
+set buffer_master [$db findMaster sg13g2_buf_4]
+set buffer_delay 0.12
+set hung 0
+dict for {inst_name pin_names} $sram_pins {
+    set inst [$block findInst $inst_name]
+    set arrivals {}
+    foreach partner [partner_registers $inst] {
+        lappend arrivals [pin_arrival $partner CLK]
+    }
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $buffer_delay}]
+    lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
+
+    # cost: one picosecond of arrival weighs as much as one micron of wire
+    set best ""
+    foreach entry $tree_nets {
+        lassign $entry net driver
+        if {[llength [net_loads $net]] >= 8} {
+            continue
+        }
+        set arrival [pin_arrival $driver [expr {[$driver findITerm X] eq "NULL" ? "Y" : "X"}]]
+        lassign [$driver getLocation] x y
+        set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        set cost [expr {abs($arrival - $target) * 1000.0 + $distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $net $driver $arrival]
+        }
+    }
+    lassign $best cost net driver arrival
+
+    set buffer [odb::dbInst_create $block $buffer_master clock_sram_$hung]
+    set sram_net [odb::dbNet_create $block clock_sram_net_$hung]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $sram_net
+    foreach pin_name $pin_names {
+        [$inst findITerm $pin_name] connect $sram_net
+    }
+    lassign [$driver getLocation] x y
+    $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 944 [format "%s on %s at %.3f ns, %d partner registers at %.3f ns on average" \
+        $inst_name [$net getName] $arrival [llength $arrivals] [expr {$target + $buffer_delay}]]
+    incr hung
+}
+
+# a clock with few registers gets no tree of its own, so its source net is buffered by hand
+set clock_sources [list [pad_net rx_clk p2c] [pad_net spi_sck p2c]]
+foreach inst [$block getInsts] {
+    if {[string match *clock_mux* [$inst getName]]} {
+        lappend clock_sources [output_net $inst]
+    }
+}
+foreach net $clock_sources {
+    foreach iterm [net_loads $net] {
+        set master [[$iterm getInst] getMaster]
+        if {[string match sg13g2_sdfrbp* [$master getName]] || [string match sg13g2_slgcp_* [$master getName]]} {
+            set name [$net getName]
+            insert_buffer -net $name -buffer_cell sg13g2_buf_8 -buffer_name clock_root -net_name clock_root_net
+            utl::info FLW 945 "$name drove its registers directly and got a root buffer"
+            break
+        }
+    }
+}
+
+# the forwarded clock leaves through a buffer of its own, as the tx data leave their pad registers
+insert_buffer -load_pins [get_pins [[pad_inst tx_clk] getName]/c2p] -buffer_cell sg13g2_buf_8 -buffer_name tx_clock_buffer -net_name tx_clock_net
+
+# clk trunk: from the pad through the buffers that every clk sink still lies behind
+set net [pad_net clk p2c]
+set every_sink [sink_count $net]
+set trunk [list $net]
+while {1} {
+    set shared {}
+    foreach iterm [net_loads $net] {
+        set onward [clock_onward $iterm]
+        if {$onward ne "NULL" && [sink_count $onward] == $every_sink} {
+            lappend shared $onward
+        }
+    }
+    if {[llength $shared] != 1 || [lindex $shared 0] in $trunk} {
+        break
+    }
+    set net [lindex $shared 0]
+    lappend trunk $net
+}
+
+create_ndr -name clock_trunk -width {Metal1:Metal5 *2} -spacing {Metal1:Metal5 *2}
+foreach net $trunk {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+utl::info FLW 946 "clk trunk of [llength $trunk] nets over $every_sink sinks at twice minimum width"
+
+global_connect
+
+# timing repair on the built tree
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement
