@@ -54,6 +54,11 @@ proc repair_round {name arguments} {
     set before [net_state]
     remove_fillers
     global_route -start_incremental
+    # the extracted loads can put a macro output or a long net just past its limit, and the
+    # routed repair before this stage only saw estimated wires
+    if {$name eq "func"} {
+        repair_design -cap_margin 10 -slew_margin 10
+    }
     repair_timing {*}$arguments
     detailed_placement
     set touched 0
@@ -92,7 +97,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 extract ${mode}_before
 report_mode ${mode}_before
-if {[missed]} {
+if {[missed] || $mode eq "func"} {
     if {$mode eq "func"} {
         repair_round $mode {-setup_margin 0.0 -hold_margin 0.05}
     } else {
