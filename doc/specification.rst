@@ -483,5 +483,74 @@ and spi_sck flops on clk in test mode.
 Sizing
 ------
 
-The size is set mostly by ``CLUSTERS_PER_BANK`` (N), planned 12 and accepted from 8 to 16.
-One entry costs about 290 cells, so a step of N moves the design by about 1,150 cells.
+The size is set mostly by ``CLUSTERS_PER_BANK`` (N), accepted from 8 to 16. One entry
+costs about 309 cells (59 flops, a clock gate, the box compares and the update logic), so a
+step of N moves the design by about 1,240 cells. The first synthesis at N = 12 gave 38,266
+cells, so N is 8, the nearest to 32,000 cells within the accepted range. The synthesized
+cells per unit at N = 8 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - cluster_bank (four)
+     - 3,272 to 3,308 each, 13,138 in all
+   * - cluster_engine
+     - 4,089
+   * - time_sorter
+     - 3,623
+   * - table_manager
+     - 3,170
+   * - csr_block
+     - 2,568
+   * - link_fifo
+     - 2,221
+   * - centroid_unit
+     - 1,768
+   * - mbist
+     - 1,525
+   * - pads and top-level logic
+     - 402
+   * - out_queue, link_tx, link_rx, spi_target
+     - 358, 294, 194, 167
+   * - total
+     - 33,517
+
+The sorter holds a count and a tag per bucket in flops (736 flops), and the table manager
+holds the three-entry close queue, so both lie above the first estimate. The link and
+output units lie below it.
+
+Outline
+-------
+
+The first outline (core 1,600 x 1,780 um) came from an estimated cell area of 0.74 mm2.
+After routing, the standard cells take 0.763 mm2 (42,186 cells with scan flops, the clock
+trees and the repair buffers, without fill), which is 55.1% of the 1.385 mm2 of free core.
+The outline follows from the measured area as below. The height stays fixed by the west
+macro column, so only the width moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Rule
+     - Value
+   * - Free area
+     - 0.763 mm2 / 0.54
+     - 1.413 mm2
+   * - Macros and halos
+     - L area of the first outline less its free area, 2.532 - 1.385 mm2
+     - 1.147 mm2
+   * - L area
+     - free area + macros and halos
+     - 2.560 mm2
+   * - Core box
+     - L area x 9 / 8
+     - 2.880 mm2
+   * - Core
+     - core box / 1,780 um, rounded up to 10 um
+     - 1,620 x 1,780 um
+   * - Die
+     - core + 2 x 360 um per axis
+     - 2,340 x 2,500 um (5.85 mm2)

@@ -1,0 +1,83 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided something. The
+figures are at the slow corner (slow_1p08V_125C) unless a column says otherwise. WNS and
+TNS are setup, hold is the worst hold slack, overflow is the global router's, DRC is the
+router's own count, and area is the standard-cell area without fill. A dash means the run
+did not reach the stage that gives the figure. Each run that changed the design or the
+flow has a record in ``records/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - syn-01
+     - d7198fb
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.66 mm2 (38,266 cells)
+     - :doc:`records/syn-01`
+   * - place-01
+     - e2f24a5
+     - placement
+     - -1.47 (clk), -5.53 (tx_data, ideal clocks)
+     - -164
+     - -
+     - 0.099 (placer)
+     - -
+     - -
+     - :doc:`records/place-01`
+   * - route-01
+     - cd54049 (flow as then in the tree)
+     - routed
+     - +0.37 at global route
+     - 0
+     - met at global route
+     - 0
+     - 0
+     - 62% of the free core
+     - :doc:`records/route-01`
+   * - route-02
+     - cd54049
+     - routed, ECO
+     - +0.482
+     - 0
+     - +0.230 / +0.095 (func), -1.209 / -0.570 (shift) before the ECO
+     - 0
+     - 0
+     - 55% of the free core
+     - :doc:`records/route-02`
+   * - route-04
+     - cd54049
+     - GDS with fill and seal ring
+     - +0.586
+     - 0
+     - +0.216 / +0.095 (func), +0.254 / +0.099 (shift)
+     - 0
+     - 0 (router), 809,573 (KLayout, fill)
+     - 0.763 mm2, 55.1% of the free core
+     - :doc:`records/route-04`
+   * - full-01
+     - cd54049
+     - sign-off of route-04
+     - see record
+     - see record
+     - see record
+     - 0
+     - see record
+     - see record
+     - :doc:`records/full-01`
