@@ -1,5 +1,5 @@
-# core outline, first estimate from the utilization target
-set core_width 1600.0
+# core outline, derived from the routed standard-cell area at the utilization target
+set core_width 1620.0
 set core_height 1780.0
 
 # seal ring and bond pads, pads, ring gap

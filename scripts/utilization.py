@@ -12,13 +12,22 @@ SRAM_LEF_DIR = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2"
 
 TARGET = 0.54
 
-# regions in core coordinates (um) at the first estimate, as (x0, y0, x1, y1) boxes
-REGIONS = {
-    "west strip": [(0, 0, 50, 1780)],
-    "channels": [(50, 220, 735, 340), (50, 780, 735, 900), (50, 1340, 735, 1460)],
-    "bank field and lower arm": [(755, 677, 1600, 1380), (755, 0, 1067, 593), (755, 593, 816, 677)],
-    "north strip": [(735, 1464, 1600, 1780), (50, 1680, 735, 1780)],
-}
+# regions in core coordinates (um), as (x0, y0, x1, y1) boxes; the west column and the channels
+# keep their place, and the bank field, the lower arm and the north strip follow the core's east
+# edge, against which the 64x64 macros stand, and the notch at two thirds of the width
+SUMS_MACRO_WIDTH = 784.48
+
+
+def regions(core_width):
+    notch_x = core_width * 2.0 / 3.0
+    macro_x = core_width - SUMS_MACRO_WIDTH
+    return {
+        "west strip": [(0, 0, 50, 1780)],
+        "channels": [(50, 220, 735, 340), (50, 780, 735, 900), (50, 1340, 735, 1460)],
+        "bank field and lower arm": [(755, 677, core_width, 1380), (755, 0, notch_x, 593), (755, 593, macro_x, 677)],
+        "north strip": [(735, 1464, core_width, 1780), (50, 1680, 735, 1780)],
+    }
+
 
 # cells that are not logic
 PHYSICAL = re.compile(r"^(sg13g2_fill_|sg13g2_decap_|sg13g2_antennanp|sg13g2_IOPad|sg13g2_Filler|sg13g2_Corner|bondpad_)")
@@ -229,7 +238,7 @@ def measure(def_path, lefs=None):
     result = {"core": core, "free_area": core_free, "cell_area": cell_area, "cells": len(cells),
               "utilization": cell_area / core_free, "regions": {}}
 
-    for region, boxes in REGIONS.items():
+    for region, boxes in regions(core[2] - core[0]).items():
         area = 0.0
         count = 0
         used = 0.0
