@@ -15,7 +15,7 @@ include model/model.mk
 # libraries for the project's own timing reads
 CHECK_LIBS = $(SLOW_LIBS)
 
-.PHONY: lock bench early check-placed check-placed-bad ci signoff own-checks
+.PHONY: lock bench early check-placed check-placed-bad check-signal-layers check-signal-layers-bad ci signoff own-checks
 
 lock:
 	signoff lock
@@ -44,7 +44,7 @@ check-placed-bad: $(PLACED_DEF)
 	done
 
 # the landing checks; each step runs even when an earlier one failed, and the summary line counts them
-CI_STEPS = bench synth place check-placed check-placed-bad equivalence early check_floorplan check_floorplan_bad utilization
+CI_STEPS = bench synth place check-placed check-placed-bad equivalence early check_floorplan check_floorplan_bad check-signal-layers-bad utilization
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -58,7 +58,15 @@ ci:
 	test $$failed -eq 0
 
 # the project's own sign-off scripts, on the final layout and the sign-off run's results
-OWN_CHECKS = check-em check-clock-trunk check-port-skew scan-sim xprop
+OWN_CHECKS = check-em check-clock-trunk check-port-skew check-signal-layers scan-sim xprop
+
+# no routed signal wire above Metal5, the stand-in for the sign-off layer check that also counts the bond pads
+check-signal-layers:
+	python3 scripts/check_floorplan.py $(FINAL_DEF) --only layers
+
+check-signal-layers-bad:
+	! python3 scripts/check_floorplan.py tests/cases/floorplan_signal_on_topmetal.def --only layers > $(FLOW_BUILD)/signal_layers_bad.log
+	grep '^FAIL signal wires' $(FLOW_BUILD)/signal_layers_bad.log
 
 own-checks:
 	@failed=0; for check in $(OWN_CHECKS); do \
