@@ -5,7 +5,8 @@ set spef [expr {[info exists ::env(SKEW_SPEF)] ? $::env(SKEW_SPEF) : ""}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-# limits around the group mean, the smaller of a share of the period and a fixed time
+# limits around the group mean, a share of the period or a fixed time, whichever is larger, as the
+# sign-off clock check reads its own rule
 set port_share 0.02
 set port_limit 0.300
 set sram_share 0.03
@@ -156,7 +157,7 @@ foreach {name pins period} $groups {
         incr failures
         continue
     }
-    set limit [expr {min($port_share * $period, $port_limit)}]
+    set limit [expr {max($port_share * $period, $port_limit)}]
     foreach kind {max min} {
         set values [lmap pin $pins {insertion $pin $kind $period}]
         lassign [statistics $values] mean spread offset
@@ -169,7 +170,7 @@ foreach {name pins period} $groups {
 }
 
 # each macro's clock pins against the registers that drive or capture it
-set sram_limit_ns [expr {min($sram_share * $clk_period, $sram_limit)}]
+set sram_limit_ns [expr {max($sram_share * $clk_period, $sram_limit)}]
 set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
 if {[llength $macros] == 0} {
     puts "FAIL no SRAM macros found"

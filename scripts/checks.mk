@@ -29,7 +29,7 @@ check-clock-trunk-fault:
 check-port-skew:
 	@mkdir -p $(CHECKS_BUILD)/skew
 	for corner in slow fast; do \
-	  SKEW_DESIGN=$(FINAL_DEF) SKEW_CORNER=$$corner SKEW_SPEF=$(wildcard $(SIGNOFF_SPEF_DIR)/$$corner*.spef) \
+	  SKEW_DESIGN=$(FINAL_DEF) SKEW_CORNER=$$corner SKEW_SPEF=$$(ls $(SIGNOFF_SPEF_DIR)/$$corner*.spef 2>/dev/null | head -1) \
 	    openroad -threads 2 -exit -no_init scripts/check_port_skew.tcl > $(CHECKS_BUILD)/skew/$$corner.log 2>&1; \
 	  status=$$?; grep -E '^(corner|group|rx|tx|spi|u_|PASS|FAIL)' $(CHECKS_BUILD)/skew/$$corner.log; \
 	  test $$status -eq 0 || exit 1; \
