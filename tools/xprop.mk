@@ -12,7 +12,7 @@ XPROP_MODELS = $(XPROP_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 # the design's file list, package first
 XPROP_RTL = $(or $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null), \
                  rtl/clu_pkg.sv $(sort $(filter-out rtl/clu_pkg.sv,$(wildcard rtl/*.sv))))
-XPROP_NETLIST = $(wildcard build/flow/synth/hakodate_clu.v)
+XPROP_NETLIST = $(firstword $(wildcard build/flow/final/hakodate_clu.v build/flow/synth/hakodate_clu.v))
 
 # run NAME SOURCES DEFINES: four-state from an unknown start, exit 1 on any $error or failed assertion
 define xprop_run
