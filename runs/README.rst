@@ -73,11 +73,31 @@ flow has a record in ``records/``.
      - :doc:`records/route-04`
    * - full-01
      - cd54049
-     - sign-off of route-04
-     - see record
-     - see record
-     - see record
+     - complete sign-off of route-04
+     - +0.497
      - 0
-     - see record
-     - see record
+     - +0.287 / +0.081
+     - 0
+     - 128,730 (KLayout)
+     - 0.762 mm2
      - :doc:`records/full-01`
+   * - route-05
+     - 48d6a7c
+     - GDS with fill and seal ring
+     - +0.479
+     - 0
+     - +0.251 / +0.103 (func), +0.252 / +0.103 (shift)
+     - 0
+     - not run
+     - 53.7% of the free core
+     - :doc:`records/route-05`
+   * - place-02
+     - 48d6a7c
+     - placement, trial repair
+     - -4.16 as placed, +0.743 after the trial repair (register to register)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`records/place-02`
