@@ -29,6 +29,7 @@ ECO_DEF = $(FLOW_BUILD)/$(DESIGN).eco.def
 FINAL_DIR = $(FLOW_BUILD)/final
 FINAL_DEF = $(FINAL_DIR)/$(DESIGN).def
 FINAL_GDS = $(FINAL_DIR)/$(DESIGN).gds
+MERGED_GDS = $(ORFS_RESULTS)/6_final.gds
 HANDOFF_DIR = build/handoff
 PICTURE = doc/images/layout_placed.png
 ROUTED_PICTURE = doc/images/layout.png
@@ -70,8 +71,9 @@ inputs_route = $(GRT_DEF) flow/config.mk flow/route_prepare.tcl $(TOOL_HOOKS)
 settings_route = $(FLOW_DONT_USE)
 inputs_eco = $(ROUTED_DEF) $(SDC_FILES) flow/eco.tcl $(TOOL_HOOKS)
 settings_eco = $(SLOW_LIBS) $(FAST_LIBS)
-inputs_final = $(ECO_DEF) flow/config.mk flow/seal_and_fill.py
+inputs_final = $(ECO_DEF) flow/config.mk
 settings_final = $(FLOW_DONT_USE)
+inputs_gds = $(FINAL_DEF) flow/seal_and_fill.py
 
 $(STAMPS)/synth.sha: $(inputs_synth)
 $(STAMPS)/floorplan.sha: $(inputs_floorplan)
@@ -81,6 +83,7 @@ $(STAMPS)/grt.sha: $(inputs_grt)
 $(STAMPS)/route.sha: $(inputs_route)
 $(STAMPS)/eco.sha: $(inputs_eco)
 $(STAMPS)/final.sha: $(inputs_final)
+$(STAMPS)/gds.sha: $(inputs_gds)
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(inputs_$*); echo '$(settings_$*)'; } | sha256sum > $@.new
@@ -164,19 +167,23 @@ $(ECO_DEF): $(STAMPS)/eco.sha
 
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
-# final views: database, DEF written ahead of extraction, netlist, merged GDS, then seal ring and metal fill
-$(FINAL_GDS): $(STAMPS)/final.sha
+# final views: database, DEF written ahead of extraction, netlist and merged GDS
+$(FINAL_DEF): $(STAMPS)/final.sha
 	rm -f $(ORFS_RESULTS)/6_*
 	cp $(ECO_ODB) $(ORFS_RESULTS)/5_route.odb
 	cp $(FLOW_BUILD)/$(DESIGN).eco.sdc $(ORFS_RESULTS)/5_route.sdc
 	$(ORFS) do-finish do-gds > $(FLOW_BUILD)/final.log 2>&1 || { tail -30 $(FLOW_BUILD)/final.log; exit 1; }
 	mkdir -p $(FINAL_DIR)
 	cp $(ORFS_RESULTS)/6_final.odb $(FINAL_DIR)/$(DESIGN).odb
-	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN).v
 	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_DIR)/$(DESIGN).sdc
+	cp $(ORFS_RESULTS)/6_final.def $@
+
+# seal ring, the kit's metal fill, then Activ and GatPoly fill on the merged GDS
+# This stage has a stamp of its own, so a change to the fill leaves the database's views as they are.
+$(FINAL_GDS): $(STAMPS)/gds.sha
 	mkdir -p $(FLOW_BUILD)/fill
-	$(KLAYOUT_KIT) -rd input=$(ORFS_RESULTS)/6_final.gds -rd output=$(FLOW_BUILD)/fill/sealed.gds -rd top=$(DESIGN) \
+	$(KLAYOUT_KIT) -rd input=$(MERGED_GDS) -rd output=$(FLOW_BUILD)/fill/sealed.gds -rd top=$(DESIGN) \
 	  -rd def_file=$(FINAL_DEF) -rd stage=seal -r flow/seal_and_fill.py > $(FLOW_BUILD)/fill/seal.log 2>&1
 	$(KLAYOUT_KIT) -rd output_file=$(FLOW_BUILD)/fill/metal.gds -rd no_activ \
 	  -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py $(FLOW_BUILD)/fill/sealed.gds > $(FLOW_BUILD)/fill/metal.log 2>&1

@@ -1,3 +1,5 @@
+import json
+import os
 import re
 
 import pya
@@ -12,6 +14,11 @@ with open(def_file) as def_file_text:
 units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", def_text).group(1))
 die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", def_text)
 die_box = pya.DBox(*(int(value) / units for value in die.groups()))
+
+# the notch, the only placement blockage, stays empty of fill for the analog group
+notch = pya.Region()
+for corners in re.findall(r"-\s+PLACEMENT\s+RECT\s+\(\s*(\d+)\s+(\d+)\s*\)\s*\(\s*(\d+)\s+(\d+)\s*\)", def_text):
+    notch.insert(pya.DBox(*(int(value) / units for value in corners)).to_itype(dbu))
 
 
 def region(layer, datatype):
@@ -34,33 +41,101 @@ if stage == "seal":
     top_cell.insert(pya.CellInstArray(seal, pya.Trans(pya.Point(0, 0))))
     print("seal ring", layout.cell(seal).dbbox(), "on a die of", die_box)
 
+    # the kit's metal fill, which runs next, keeps off NoMetFiller
+    top_cell.shapes(layout.layer(160, 0)).insert(notch)
+
 if stage == "fill":
-    # Activ and GatPoly fill in the open ground between cells, pads and the seal ring.
-    # Cell outlines stand for everything inside them, which keeps the step to a minute.
-    inside = region(39, 0).merged().holes()
-    outlines = pya.Region()
+    # spacings and sizes from the kit's rule values
+    rules_file = os.path.join(os.environ["KLAYOUT_PATH"], "python", "sg13g2_pycell_lib", "sg13g2_tech_mod.json")
+    with open(rules_file) as rules_text:
+        rule = json.load(rules_text)["drc_rules"]
+
+    activ, gatpoly, cont, nsd_block, psd = (1, 0), (5, 0), (6, 0), (7, 21), (14, 0)
+    trans, salblock, nwell, nbulay, pwell_block = (26, 0), (28, 0), (31, 0), (32, 0), (46, 21)
+    activ_nofill, gatpoly_nofill = (1, 23), (5, 23)
+    activ_distance = {activ: rule["AFil_c1"], gatpoly: rule["AFil_c"], cont: rule["AFil_c"],
+                      nwell: rule["AFil_d"], nbulay: rule["AFil_d"], trans: rule["AFil_e"],
+                      pwell_block: rule["AFil_i"], activ_nofill: 0.0}
+    gatpoly_distance = {activ: rule["GFil_d"], gatpoly: rule["GFil_d"], cont: rule["GFil_d"],
+                        psd: rule["GFil_d"], nsd_block: rule["GFil_d"], salblock: rule["GFil_d"],
+                        nwell: rule["GFil_e"], nbulay: rule["GFil_e"], trans: rule["GFil_f"],
+                        gatpoly_nofill: 0.0}
+    front_end = sorted(set(activ_distance) | set(gatpoly_distance))
+    layer_index = {spec: layout.layer(*spec) for spec in front_end}
+
+    def to_dbu(distance):
+        return int(round(distance / dbu))
+
+    # keep-outs from the cells
+    # Fill stays off the outline of every cell with front-end layers, std fill cells and pads included.
+    # Each layer's extent is widened by its rule too, because NWell reaches past a cell's outline.
+    seal_rings = []
+    activ_keep_out, gatpoly_keep_out = [], []
     for instance in top_cell.each_inst():
-        name = layout.cell(instance.cell_index).name
-        if not name.startswith("sealring") and "FILL" not in name.upper():
-            outlines.insert(instance.bbox())
+        if layout.cell(instance.cell_index).name.startswith("sealring"):
+            seal_rings.append(instance)
+            continue
+        extents = {spec: instance.bbox(layer_index[spec]) for spec in front_end}
+        if all(box.empty() for box in extents.values()):
+            continue
+        activ_keep_out.append(instance.bbox())
+        gatpoly_keep_out.append(instance.bbox())
+        for spec, box in extents.items():
+            if box.empty():
+                continue
+            if spec in activ_distance:
+                activ_keep_out.append(box.enlarged(to_dbu(activ_distance[spec])))
+            if spec in gatpoly_distance:
+                gatpoly_keep_out.append(box.enlarged(to_dbu(gatpoly_distance[spec])))
+    activ_keep_out = pya.Region(activ_keep_out)
+    gatpoly_keep_out = pya.Region(gatpoly_keep_out)
+
+    # the seal ring and the top cell by their polygons
+    for spec in front_end:
+        shapes = pya.Region(top_cell.shapes(layer_index[spec]))
+        for instance in seal_rings:
+            ring = pya.Region(layout.cell(instance.cell_index).begin_shapes_rec(layer_index[spec]))
+            shapes += ring.transformed(instance.cplx_trans)
+        if spec in activ_distance:
+            activ_keep_out += shapes.sized(to_dbu(activ_distance[spec]))
+        if spec in gatpoly_distance:
+            gatpoly_keep_out += shapes.sized(to_dbu(gatpoly_distance[spec]))
+
+    inside = region(39, 0).merged().holes()
     print("open ground inside the seal ring: %.3f mm2" % (inside.area() * dbu * dbu / 1e6))
-    keep_out = int(round(1.1 / dbu))
-    open_ground = inside - outlines.merged().sized(keep_out)
-
-    # the notch, the only placement blockage, stays empty for the analog group
-    for corners in re.findall(r"-\s+PLACEMENT\s+RECT\s+\(\s*(\d+)\s+(\d+)\s*\)\s*\(\s*(\d+)\s+(\d+)\s*\)", def_text):
-        notch = pya.DBox(*(int(value) / units for value in corners)).to_itype(dbu)
-        open_ground -= pya.Region(notch).sized(keep_out)
-
-    # Activ squares of 3.4 um on a 5 um pitch, GatPoly bars of 5 x 1.4 um on 6.5 x 2.5 um.
-    # The bars are packed closer than the kit's own pattern, because GatPoly is short of its 15% otherwise.
-    for layer, shape, footprint in ((1, pya.DBox(0.8, 0.8, 4.2, 4.2), pya.DBox(0, 0, 5.0, 5.0)),
-                                    (5, pya.DBox(0, 0.55, 5.0, 1.95), pya.DBox(-0.75, 0, 5.75, 2.5))):
-        fill_cell = layout.create_cell("fill_%d" % layer)
-        fill_cell.shapes(layout.layer(layer, 22)).insert(shape.to_itype(dbu))
-        box = footprint.to_itype(dbu)
-        top_cell.fill_region(open_ground, fill_cell.cell_index(), box, pya.Point(box.left, box.bottom))
+    open_ground = inside - activ_keep_out - gatpoly_keep_out - notch
     print("open ground for Activ and GatPoly fill: %.3f mm2" % (open_ground.area() * dbu * dbu / 1e6))
+
+    # fill tiles
+    # Each shape sits half the Activ to GatPoly spacing inside its tile, so tiles of any kind
+    # and any pass keep that spacing to each other. Both layers take the kit's Activ fill height,
+    # because GatPoly falls short of its density with the kit's narrower bars.
+    apart = max(rule["AFil_c"], rule["GFil_d"])
+    width = rule["GFil_size_x"]
+    height = rule["AFil_size_y"]
+
+    def tile(name, rows):
+        cell = layout.create_cell(name)
+        y = apart / 2
+        for layer, row_height in rows:
+            box = pya.DBox(apart / 2, y, apart / 2 + width, y + row_height)
+            cell.shapes(layout.layer(layer, 22)).insert(box.to_itype(dbu))
+            y += row_height + apart
+        return cell, pya.DBox(0, 0, width + apart, y - apart / 2).to_itype(dbu)
+
+    # paired rows first, then GatPoly rows in what is left
+    passes = (((1, height), (5, height)), ((5, height),), ((5, rule["GFil_size_y"]),))
+    for number, rows in enumerate(passes):
+        cell, footprint = tile("fill_%d" % number, rows)
+        left_over = pya.Region()
+        top_cell.fill_region(open_ground, cell.cell_index(), footprint, pya.Point(0, 0), left_over,
+                             pya.Vector(0, 0), left_over)
+        open_ground = left_over
+
+        # a tile that found no room would stand as a second top cell in the GDS
+        if cell.parent_cells() == 0:
+            layout.delete_cell(cell.cell_index())
+    print("open ground left unfilled: %.3f mm2" % (open_ground.area() * dbu * dbu / 1e6))
 
 for name, layer in (("Activ", 1), ("GatPoly", 5), ("Metal1", 8), ("Metal2", 10), ("Metal3", 30),
                     ("Metal4", 50), ("Metal5", 67), ("TopMetal1", 126), ("TopMetal2", 134)):
