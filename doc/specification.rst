@@ -554,3 +554,13 @@ macro column, so only the width moves.
    * - Die
      - core + 2 x 360 um per axis
      - 2,340 x 2,500 um (5.85 mm2)
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 81c1faf, after the first routed runs and the first complete
+sign-off run called for no further change. The frozen RTL passes every testbench run, the
+coverage and mutant bars, and the equivalence and RTL checks of the sign-off command
+against the routed netlist. A later change of the RTL needs a reason from a report, a
+review or a failing test, and is made as a patch under eco/ on a copy, so that the frozen
+RTL still rebuilds its database.

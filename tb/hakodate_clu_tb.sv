@@ -122,7 +122,7 @@ module hakodate_clu_tb;
     $finish;
   end
 
-  // helpers
+  // common tasks
 
   function automatic void fail(string text);
     errors++;
