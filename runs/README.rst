@@ -101,3 +101,13 @@ flow has a record in ``records/``.
      - -
      - -
      - :doc:`records/place-02`
+   * - full-02
+     - 44a5564
+     - complete sign-off of route-05 with the reworked fill, by make signoff
+     - +0.302
+     - 0
+     - +0.252 / +0.070
+     - 0
+     - 23 (sign-off drc)
+     - 0.760 mm2
+     - :doc:`records/full-02`
