@@ -161,3 +161,14 @@ protocol models or during implementation, follow as LF rows.
      - Placement: a scan-out mux and a repair buffer added about 1.1 ns to tx_data[3:0] only, against 1.7 ns of forwarded-clock margin.
      - Each chain ends on a tx_data output register, so no mux is needed.
      - routed timing at slow and fast; the scan shift simulation
+   * - LF-9
+     - moderate
+     - Sign-off DRC: the 800 um density windows that overlap the notch reach 15 to 21% of Activ and metal against 25%, because the notch is kept free of every fill, and a few Metal2 to Metal5 windows over the bank field fall short too.
+     - None yet. Filling the notch would break the analog keep-out; the choice is open.
+     - sign-off drc (open)
+   * - LF-10
+     - minor
+     - The kit's deck finds M2.b and NW.b where the backs of two 512x32 macros abut, because the macros' tap rows end 0.03 um inside their edges. Sign-off does not count markers inside macros.
+     - None yet. A gap of 0.62 um between the backs would clear them.
+     - the kit's DRC deck run on the final GDS
+

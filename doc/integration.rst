@@ -67,7 +67,9 @@ Analog keep-out
 
 The south-east notch of the core, one third of its width and one third of its height,
 carries no cell, wire, fill or grid shape on any layer. It is reserved for the analog
-group's temperature sensor and reference. Their supplies and signals must reach it
+group's temperature sensor and reference. Because it holds no fill, the density windows of
+800 um that overlap it fall below the kit's 25%, so the merged analog layout must bring
+its own fill. Their supplies and signals must reach it
 through the south or east pad ring, since the digital core has no pin for them.
 
 Board
