@@ -8,6 +8,7 @@ foreach lib $::env(FLOW_FAST_LIBS) {
 read_db $::env(FLOW_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] via_resistance.tcl]
+source [file join [file dirname [info script]] async_clears.tcl]
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_decap*}
 file mkdir $::env(FLOW_REPORTS)
 
@@ -62,6 +63,8 @@ proc repair_round {name arguments} {
     }
     repair_timing {*}$arguments
     detailed_placement
+    # hold cells on a clear tree bring new nets, which get the tree's wiring rule
+    assign_clear_ndr
     set touched 0
     dict for {net_name pins} [net_state] {
         if {![dict exists $before $net_name] || [dict get $before $net_name] ne $pins} {
