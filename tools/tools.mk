@@ -61,3 +61,32 @@ equivalence: $(PLACED_DEF)
 	  "report_json: report.json" \
 	  "budget_wall_s: 1800" > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; grep Verdict eqcheck.log; exit $$status
+
+# coupling on the nets into set and reset pins and on the reset trees, from the router's extraction
+# of the final layout; fails on a clear tree from a pad without its wiring rule
+CLEAR_NETS_DB ?= $(FINAL_DIR)/$(DESIGN).odb
+CLEAR_NETS_REPORT ?= $(FLOW_BUILD)/clear_nets.rpt
+.PHONY: clear-nets clear-nets-bad clear-noise-log clear-noise-log-bad
+clear-nets:
+	FLOW_LIBS="$(SLOW_LIBS)" FLOW_DB=$(CLEAR_NETS_DB) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	FLOW_REPORT=$(CLEAR_NETS_REPORT) CLEAR_NETS_FAULT=$(CLEAR_NETS_FAULT) $(OPENROAD_EXE) -exit -no_init -threads 4 tools/clear_nets.tcl \
+	  > $(CLEAR_NETS_REPORT:.rpt=.log) 2>&1; status=$$?; \
+	  grep -E '^(clear trees|other nets|synchronous|FAIL|worst-sync)' $(CLEAR_NETS_REPORT) ; \
+	  grep -E 'ERROR' $(CLEAR_NETS_REPORT:.rpt=.log); exit $$status
+
+# the router's repair warns when switching neighbours could flip a net ahead of set or reset pins
+# (RSZ-9971); no stage's log may carry it
+CLEAR_NOISE_LOGS ?= $(wildcard $(FLOW_BUILD)/*.log $(FLOW_BUILD)/orfs/logs/ihp-sg13g2/$(DESIGN)/base/*.log)
+clear-noise-log:
+	@test -n "$(filter %eco_func.log %eco_func_release_1.0.log,$(CLEAR_NOISE_LOGS))" || { echo "FAIL no ECO log among the logs"; exit 1; }
+	@found=$$(grep -l 'RSZ-9971' $(CLEAR_NOISE_LOGS)); \
+	  if [ -n "$$found" ]; then grep -H 'RSZ-9971' $$found | sed 's/^/FAIL /'; exit 1; fi; \
+	  echo "pass $(words $(CLEAR_NOISE_LOGS)) stage logs, none warns of coupling ahead of set or reset pins"
+
+# both checks must fail on a bad input: the release 1.0 ECO log, and a clear net whose rule is dropped
+clear-noise-log-bad:
+	! $(MAKE) --no-print-directory clear-noise-log CLEAR_NOISE_LOGS=tools/logs/eco_func_release_1.0.log
+
+clear-nets-bad:
+	! $(MAKE) --no-print-directory clear-nets CLEAR_NETS_FAULT=1 CLEAR_NETS_REPORT=$(FLOW_BUILD)/clear_nets_bad.rpt
+	grep -q '^FAIL .* has no async_clear_2s rule' $(FLOW_BUILD)/clear_nets_bad.rpt
