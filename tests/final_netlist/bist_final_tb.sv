@@ -48,11 +48,18 @@ module bist_final_tb;
   );
 
   real clk_period_ns = 8.695;
+  longint clk_edges = 0;
   int errors = 0;
 
+  // each edge at its own multiple of the half period, rounded to the 1 ps precision, so the period holds on
+  // average: a repeated half period of 4.3475 ns would round to 4.348 ns and run the clock 1 ps slow
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
-    forever #(clk_period_ns / 2.0) clk = ~clk;
+    forever begin
+      clk_edges++;
+      #(clk_edges * clk_period_ns / 2.0 - $realtime);
+      clk = ~clk;
+    end
   end
 
   initial begin
