@@ -5,6 +5,9 @@ FINAL_SIM_PERIOD_NS = 8.695
 FINAL_SIM_NETLIST = build/flow/final/hakodate_clu.v
 FINAL_SIM_SDF = $(HANDOFF_DIR)/hakodate_clu_slow.sdf
 FINAL_SIM_BENCH = tests/final_netlist/bist_final_tb.sv
+FINAL_SIM_MTM = max
+# the ports that the bench ties for the whole run
+FINAL_SIM_HELD = scan_en=0 test_mode=0
 
 FINAL_SIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 FINAL_SIM_CELLS = $(FINAL_SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -15,22 +18,30 @@ FINAL_SIM_CELLS = $(FINAL_SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                   RM_IHPSG13_1P_64x64_c2_bm_bist.v)
 FINAL_SIM_1P_CORE = $(FINAL_SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
+# final_sim_timing_checks REPORT: each violation of the simulator's timing-check report with its pins,
+# judged against the delay file and netlist of the run (tools/timing_checks.py); exit 1 on one not allowed
+final_sim_timing_checks = python3 $(abspath tools/timing_checks.py) --report $(abspath $(1)) \
+	  --sdf $(abspath $(FINAL_SIM_SDF)) --mtm $(FINAL_SIM_MTM) --netlist $(abspath $(FINAL_SIM_NETLIST)) \
+	  --scope bist_final_tb.dut $(addprefix --held ,$(FINAL_SIM_HELD))
+
 # bist_final_run NAME 1P_CORE_MODEL: the BIST through SPI on the final netlist, timed by the slow corner's SDF
-# Timing checks only report, so a check on a synchronizer's first stage or on a scan input with scan_en low
-# leaves no unknown behind. Every violation is listed by instance.
+# Timing checks only report, and every violation is listed with its pins. The run fails on any violation
+# other than a setup or hold miss on a synchronizer's first stage or on a scan input (SCD, SCE) of a flop
+# whose SCE is held low by scan_en, which leave no unknown behind.
 define bist_final_run
 	@mkdir -p $(FINAL_SIM_BUILD)/$(1)
-	cd $(FINAL_SIM_BUILD)/$(1) && $(POPPY) sim --threads $(FINAL_SIM_THREADS) --build-threads $(FINAL_SIM_THREADS) \
+	cd $(FINAL_SIM_BUILD)/$(1) && rm -f timing_checks.tsv && $(POPPY) sim --threads $(FINAL_SIM_THREADS) --build-threads $(FINAL_SIM_THREADS) \
 	  --timescale 1ns/1ps --seed 1 $(FINAL_SIM_CELLS) $(2) $(abspath $(FINAL_SIM_NETLIST) $(FINAL_SIM_BENCH)) \
-	  --top bist_final_tb -sdf max:bist_final_tb.dut=$(abspath $(FINAL_SIM_SDF)) -tchk_report timing_checks.tsv \
+	  --top bist_final_tb -sdf $(FINAL_SIM_MTM):bist_final_tb.dut=$(abspath $(FINAL_SIM_SDF)) -tchk_report timing_checks.tsv \
 	  +period_ns=$(FINAL_SIM_PERIOD_NS) > sim.log 2>&1; status=$$?; \
 	  grep -E '^(\[sdf\]|\[tchk\]|clk period|BIST|macro|ERROR)' sim.log; \
-	  awk -F '\t' 'NR > 1 {print "    " $$2}' timing_checks.tsv | sort | uniq -c; \
-	  test $$status -eq 0 && grep -q '^\[sdf\].*parse errors 0' sim.log \
+	  $(call final_sim_timing_checks,$(FINAL_SIM_BUILD)/$(1)/timing_checks.tsv) > timing_checks.log 2>&1; checks=$$?; \
+	  cat timing_checks.log; \
+	  test $$status -eq 0 && test $$checks -eq 0 && grep -q '^\[sdf\].*parse errors 0' sim.log \
 	    && test $$(grep -c '^macro .* pass$$' sim.log) -eq 8 && grep -qx 'BIST FINAL PASS' sim.log
 endef
 
-.PHONY: bist-final bist-final-fault bist-final-stuck-bit
+.PHONY: bist-final bist-final-fault bist-final-stuck-bit bist-final-tchk-bad
 
 bist-final: $(HANDOFF_SUMS)
 	$(call bist_final_run,bist,$(FINAL_SIM_1P_CORE))
@@ -48,3 +59,12 @@ bist-final-stuck-bit: $(HANDOFF_SUMS)
 	  > $(FINAL_SIM_BUILD)/stuck_bit/sram_1p_core_stuck.v
 	grep -q "^assign A_DOUT = {dr_r" $(FINAL_SIM_BUILD)/stuck_bit/sram_1p_core_stuck.v
 	$(call bist_final_run,stuck_bit,$(abspath $(FINAL_SIM_BUILD))/stuck_bit/sram_1p_core_stuck.v)
+
+# a report with a setup miss on a register's D pin beside one on a synchronizer's first stage must fail the filter
+FINAL_SIM_TCHK_BAD = tests/cases/tchk_d_pin.tsv
+
+bist-final-tchk-bad: $(HANDOFF_SUMS)
+	output=$$($(call final_sim_timing_checks,$(FINAL_SIM_TCHK_BAD)) 2>&1; echo "exit $$?"); echo "$$output"; \
+	  echo "$$output" | grep -q '^exit 1$$' \
+	    && echo "$$output" | grep -q '^violation .*u_link_rx\.data_capture\[9\].* \$$setup D fall to CLK rise.*NOT ALLOWED' \
+	    && echo "$$output" | grep -q '^timing checks: 2 violation(s), 1 allowed, 1 not allowed$$'
