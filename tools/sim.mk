@@ -82,3 +82,43 @@ bench-fault: $(BENCH_VERILATOR)
 	    echo "workload +$$fault: fails as it must: $$(grep -m1 -E 'ERROR|fail|FAIL' $$log | cut -c1-120)"; \
 	  else echo "workload +$$fault: passed"; exit 1; fi; \
 	done
+
+# hand-off depth: the workload run on a copy of the RTL with a one-entry hand-off queue and on the RTL as it
+# is, each with a probe that counts the read slots lost to a full queue and the hits issued. At one entry
+# close_busy is the queue's entry or the close landing now, as the general rule reads for that depth.
+HANDOFF_BUILD = build/h_handoff
+HANDOFF_PROBE = tests/handoff/handoff_probe.sv tests/handoff/handoff_bind.sv
+HANDOFF_DEPTH_FROM = 3
+HANDOFF_COPY = $(HANDOFF_BUILD)/rtl_depth_1
+HANDOFF_COPY_RTL = $(patsubst rtl/%,$(HANDOFF_COPY)/%,$(BENCH_RTL))
+
+# handoff_run DEPTH RTL: pass on BENCH PASS with exit 0, a known close_busy and no overflow of the queue
+define handoff_run
+	@mkdir -p $(HANDOFF_BUILD)/depth_$(1)
+	@start=$$(date +%s.%N); \
+	  cd $(HANDOFF_BUILD)/depth_$(1) && $(POPPY) sim --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) \
+	  -nospecify -DFUNCTIONAL -DHANDOFF_PROBE_DEPTH=$(1) --timescale 1ns/1ps --seed $(BENCH_SEED) \
+	  $(BENCH_MODELS) $(abspath $(2) $(BENCH_FILES) $(HANDOFF_PROBE)) --top hakodate_clu_tb \
+	  +test=workload +period_ns=$(BENCH_PERIOD_NS) > sim.log 2>&1; status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  printf '== hand-off depth $(1): %s, exit %d, %.1f s\n' $(HANDOFF_BUILD)/depth_$(1)/sim.log $$status $$seconds; \
+	  grep -E '^ERROR|^BENCH|^FIGURE (cycles_per_hit|handoff_)|^flush burst: [0-9]+ hits' sim.log | head -20; \
+	  test $$status -eq 0 && grep -qx 'BENCH PASS' sim.log && ! grep -q 'BENCH FAIL' sim.log \
+	  && grep -qx 'FIGURE handoff_depth_$(1)_close_busy_unknown_slots 0' sim.log \
+	  && grep -qx 'FIGURE handoff_depth_$(1)_overflows 0' sim.log
+endef
+
+.PHONY: handoff-depth
+handoff-depth: $(BENCH_RTL) $(BENCH_FILES) $(HANDOFF_PROBE)
+	rm -rf $(HANDOFF_COPY) && mkdir -p $(HANDOFF_COPY) && cp $(BENCH_RTL) $(HANDOFF_COPY)/
+	sed -i -e 's/^    localparam int HANDOFF_DEPTH = $(HANDOFF_DEPTH_FROM);$$/    localparam int HANDOFF_DEPTH = 1;/' \
+	  -e 's/^    assign close_busy = held\[HANDOFF_DEPTH-1\] | (held\[HANDOFF_DEPTH-2\] & close_load);$$/    assign close_busy = held[HANDOFF_DEPTH-1] | close_load;/' \
+	  $(HANDOFF_COPY)/table_manager.sv
+	@grep -qx '    localparam int HANDOFF_DEPTH = 1;' $(HANDOFF_COPY)/table_manager.sv \
+	  || { echo "handoff-depth: no 'localparam int HANDOFF_DEPTH = $(HANDOFF_DEPTH_FROM);' in rtl/table_manager.sv"; exit 1; }
+	@grep -qx '    assign close_busy = held\[HANDOFF_DEPTH-1\] | close_load;' $(HANDOFF_COPY)/table_manager.sv \
+	  || { echo "handoff-depth: the close_busy assignment of rtl/table_manager.sv is not the one expected"; exit 1; }
+	@test $$(diff rtl/table_manager.sv $(HANDOFF_COPY)/table_manager.sv | grep -c '^>') -eq 2 \
+	  || { echo "handoff-depth: the copy differs from rtl/table_manager.sv in other than two lines"; exit 1; }
+	$(call handoff_run,1,$(HANDOFF_COPY_RTL))
+	$(call handoff_run,$(HANDOFF_DEPTH_FROM),$(BENCH_RTL))
