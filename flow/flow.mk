@@ -203,8 +203,23 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	$(PICTURE_RUN) FLOW_VIEW=routing FLOW_IMAGE=$@ openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/layout_picture.log 2>&1
 
 # floorplan and scan targets on the placed design
-utilization: $(PLACED_DEF)
+# utilization of the final layout, spare cells included, with the placed figure on a second line;
+# it builds nothing and fails where a DEF is missing
+utilization:
+	python3 scripts/utilization.py $(FINAL_DEF) --placed $(PLACED_DEF)
+
+# the same on the placed design, for CI, which builds only to placement
+.PHONY: utilization-placed utilization-bad
+utilization-placed: $(PLACED_DEF)
 	python3 scripts/utilization.py $(PLACED_DEF)
+
+# the script must reject a missing DEF and the placed one cut in half
+utilization-bad: $(PLACED_DEF)
+	! python3 scripts/utilization.py $(FLOW_BUILD)/utilization_absent.def > $(FLOW_BUILD)/utilization_bad.log
+	grep '^FAIL .*utilization_absent.def: No such file' $(FLOW_BUILD)/utilization_bad.log
+	head -c $$(($$(stat -c %s $(PLACED_DEF)) / 2)) $(PLACED_DEF) > $(FLOW_BUILD)/utilization_cut.def
+	! python3 scripts/utilization.py $(FLOW_BUILD)/utilization_cut.def > $(FLOW_BUILD)/utilization_bad.log
+	grep '^FAIL .*utilization_cut.def' $(FLOW_BUILD)/utilization_bad.log
 
 check_floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)

@@ -139,3 +139,4 @@ if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] <= 1} {
     odb::dbInst_destroy [$block findInst scan_tie]
     odb::dbNet_destroy $tie_net
 }
+source [file join [file dirname [info script]] spare_cells.tcl]

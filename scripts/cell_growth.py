@@ -16,6 +16,7 @@ CLASSES = (
     ("antenna diodes", r"^ANTENNA"),
     ("SRAM clock buffers", r"^clock_sram"),
     ("scan-out muxes", r"^scan_"),
+    ("spare cells", r"^spare_"),
     ("fill cells", r"^FILLER_|^IO_FILL"),
     ("taps", r"^TAP_|^PHY_"),
 )

@@ -233,7 +233,10 @@ def falling_edge(design, net_of, flop):
 
 
 def check_chains(design, report):
-    scan = {name for name, component in design.components.items() if component["master"].startswith("sg13g2_sdfrbp")}
+    # spare flops (flow/spare_cells.tcl) wait for a metal-only change and join no chain
+    spares = {name for name in design.components if name.startswith("spare_")}
+    scan = {name for name, component in design.components.items()
+            if component["master"].startswith("sg13g2_sdfrbp") and name not in spares}
     plain = [name for name, component in design.components.items() if re.match(r"sg13g2_dfrbp", component["master"])]
     report.result("scan flops", bool(scan) and not plain, "%d scan flops, %d flops without scan" % (len(scan), len(plain)))
 
@@ -295,7 +298,8 @@ def check_chains(design, report):
     if lengths:
         report.result("chain balance", max(lengths) - min(lengths) <= 1, "lengths %s" % lengths)
     missing = len(scan - seen)
-    report.result("chain coverage", missing == 0, "%d scan flops on no chain" % missing)
+    report.result("chain coverage", missing == 0, "%d scan flops on no chain, %d spare flops left out"
+                  % (missing, len([name for name in spares if design.components[name]["master"].startswith("sg13g2_sdfrbp")])))
 
     enable = net_of.get((find_component(design, "u_pad_scan_en"), "p2c"))
     fanout = len(readers.get(enable, [])) - 1

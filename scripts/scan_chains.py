@@ -251,7 +251,9 @@ def main():
 
     # every scan flop sits on exactly one chain
     chained = [flop for chain in chains for flop, _ in chain["flops"]]
-    scan_flops = {name for name, (master, _) in instances.items() if SCAN_FLOP.match(master)}
+    # spare flops (flow/spare_cells.tcl, names spare_*) wait for a metal-only change and join no chain
+    scan_flops = {name for name, (master, _) in instances.items()
+                  if SCAN_FLOP.match(master) and not name.split(".")[-1].startswith("spare_")}
     problems = []
     if len(chained) != len(set(chained)):
         problems.append("a flop is on two chains")

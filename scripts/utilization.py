@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Utilization of the free core and of the floorplan regions in a placed DEF."""
+"""Utilization of the free core and of the floorplan regions in a placed or final DEF.
+
+Spare cells for metal-only ECOs count as standard cells, and their share is printed apart.
+The script fails (exit 1) on a DEF that is missing or that it can't read."""
 
 import argparse
 import glob
@@ -28,6 +31,9 @@ def regions(core_width):
         "north strip": [(735, 1464, core_width, 1780), (50, 1680, 735, 1780)],
     }
 
+
+# spare cells, named by the placement step that adds them
+SPARE = re.compile(r"^spare_")
 
 # cells that are not logic
 PHYSICAL = re.compile(r"^(sg13g2_fill_|sg13g2_decap_|sg13g2_antennanp|sg13g2_IOPad|sg13g2_Filler|sg13g2_Corner|bondpad_)")
@@ -218,9 +224,28 @@ def free_area(area_box, blocked):
     return area - sum(overlap(area_box, box) for box in blocked)
 
 
+class DefError(Exception):
+    pass
+
+
 def measure(def_path, lefs=None):
     sizes, classes = read_lef_sizes(lefs or default_lefs())
-    design = Def(def_path)
+    try:
+        design = Def(def_path)
+    except (OSError, UnicodeDecodeError) as error:
+        raise DefError("%s: %s" % (def_path, error.strerror if isinstance(error, OSError) else error))
+    with open(def_path, "rb") as stream:
+        stream.seek(max(0, os.path.getsize(def_path) - 4096))
+        if not re.search(rb"^END DESIGN\s*$", stream.read(), re.M):
+            raise DefError("%s: no END DESIGN, so the file is cut short" % def_path)
+    if design.die is None or not design.rows:
+        raise DefError("%s: no DIEAREA or no ROW statements" % def_path)
+    if len(set(row[1] for row in design.rows)) < 2:
+        raise DefError("%s: fewer than two row heights" % def_path)
+    unknown = sorted({component["master"] for component in design.components.values()
+                      if component["master"] not in classes})
+    if unknown:
+        raise DefError("%s: masters without a LEF: %s" % (def_path, " ".join(unknown[:5])))
     core = design.core()
     blocked = blocked_boxes(design, sizes, classes, core)
 
@@ -233,10 +258,14 @@ def measure(def_path, lefs=None):
         centre = ((box[0] + box[2]) / 2 - core[0], (box[1] + box[3]) / 2 - core[1])
         cells.append((name, master, centre, (box[2] - box[0]) * (box[3] - box[1])))
 
+    if not cells:
+        raise DefError("%s: no placed standard cells" % def_path)
     core_free = free_area(core, blocked)
     cell_area = sum(cell[3] for cell in cells)
+    spares = [cell for cell in cells if SPARE.match(cell[0])]
     result = {"core": core, "free_area": core_free, "cell_area": cell_area, "cells": len(cells),
-              "utilization": cell_area / core_free, "regions": {}}
+              "utilization": cell_area / core_free, "regions": {},
+              "spare_cells": len(spares), "spare_area": sum(cell[3] for cell in spares)}
 
     for region, boxes in regions(core[2] - core[0]).items():
         area = 0.0
@@ -254,19 +283,37 @@ def measure(def_path, lefs=None):
     return result
 
 
+def print_line(label, result):
+    print("%-26s %10.3f %8d %11.1f%%" % (label, result["free_area"] / 1e6, result["cells"],
+                                        100 * result["utilization"]))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
+    parser.add_argument("--placed", help="placed DEF, whose free core figure follows as a second line")
     parser.add_argument("--lef", action="append", help="LEF files in place of the kit's")
     args = parser.parse_args()
 
-    result = measure(args.def_file, args.lef)
+    try:
+        result = measure(args.def_file, args.lef)
+        placed = measure(args.placed, args.lef) if args.placed else None
+    except DefError as error:
+        print("FAIL %s" % error)
+        return 1
     print("%-26s %10s %8s %12s" % ("region", "free mm2", "cells", "utilization"))
     for region, figures in result["regions"].items():
         print("%-26s %10.3f %8d %11.1f%%" % (region, figures["free_area"] / 1e6, figures["cells"],
                                             100 * figures["utilization"]))
-    print("%-26s %10.3f %8d %11.1f%%" % ("free core", result["free_area"] / 1e6, result["cells"],
-                                        100 * result["utilization"]))
+    print_line("free core", result)
+    if placed:
+        print_line("free core at placement", placed)
+    for label, figures in (("", result), (" at placement", placed)):
+        if figures:
+            print("spare cells%s: %d, %.0f um2, %.2f%% of the free core and %.2f%% of the cell area, counted above"
+                  % (label, figures["spare_cells"], figures["spare_area"],
+                     100 * figures["spare_area"] / figures["free_area"],
+                     100 * figures["spare_area"] / figures["cell_area"]))
     print("target %.0f%% of the free core" % (100 * TARGET))
     return 0
 
