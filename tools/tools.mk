@@ -90,3 +90,17 @@ clear-noise-log-bad:
 clear-nets-bad:
 	! $(MAKE) --no-print-directory clear-nets CLEAR_NETS_FAULT=1 CLEAR_NETS_REPORT=$(FLOW_BUILD)/clear_nets_bad.rpt
 	grep -q '^FAIL .* has no async_clear_2s rule' $(FLOW_BUILD)/clear_nets_bad.rpt
+
+# what the coupling warning follows: one session per probe on the final database (tools/clear_noise_probe.tcl)
+CLEAR_NOISE_PROBES = none driver drive0 load neighbours no_bond constant
+clear-noise-probe:
+	@mkdir -p $(FLOW_BUILD)/clear_noise_probe
+	@for probe in $(CLEAR_NOISE_PROBES); do \
+	  FLOW_SLOW_LIBS="$(SLOW_LIBS)" FLOW_FAST_LIBS="$(FAST_LIBS)" FLOW_DB=$(CLEAR_NETS_DB) FLOW_SDC=$(abspath constraints/func.sdc) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FLOW_REPORTS=$(FLOW_BUILD)/clear_noise_probe PROBE=$$probe \
+	  $(OPENROAD_EXE) -exit -no_init -threads 4 tools/clear_noise_probe.tcl > $(FLOW_BUILD)/clear_noise_probe/$$probe.log 2>&1 \
+	    || { echo "$$probe: FAIL, see $(FLOW_BUILD)/clear_noise_probe/$$probe.log"; exit 1; }; \
+	  line=$$(grep -h 'RSZ-9971' $(FLOW_BUILD)/clear_noise_probe/$$probe.log); \
+	  grep -q '^PROBE '$$probe $(FLOW_BUILD)/clear_noise_probe/$$probe.log || { echo "$$probe: FAIL, the repair did not run"; exit 1; }; \
+	  echo "$$probe: $${line:-no warning}"; \
+	done
