@@ -205,8 +205,8 @@ layout and the sign-off configuration of run full-02.
    * - RV-7
      - minor
      - One of 30 and four of 20 control mutants survived.
-     - Mutant 104 is caught by a new ``cluster`` case. Mutants 15, 93 and 107 cannot change an output under the interface's rules, and 105 stays open (see below).
-     - mutants of run full-03
+     - Mutant 104 is caught by a new ``cluster`` case. Mutants 15, 93, 105 and 107 cannot change an output under the interface's rules. Mutant 105 takes the clear from e2_read only, which reaches no pin; the wider change of all E2 control flops would count a merge step in the first cycle of a datapath soft reset, and a merge sweep in ``reset_soft`` with an assertion on the RTL's counter pulses catches it in the simulator runs. The sign-off's mutant check still lists 105 as a survivor (see below).
+     - mutants of run full-03; ``make counter-rule`` (the ``reset_soft`` run with the assertion) and ``make counter-rule-fault`` (the same run on a copy with the E2 clear removed, which must fail), both in CI
    * - RV-8
      - minor
      - The committed pictures were of an older outline or hidden under the supply grid, and the freeze rule sent every later RTL change to eco/.
@@ -218,9 +218,12 @@ Surviving mutants
 -----------------
 
 Five mutants of the sign-off draw outlived every bench run. One is now caught by a new case
-of the ``cluster`` run. Three cannot change an output under the rules of :doc:`interface`.
-The last one changes the merge count in a single clock cycle at the start of a datapath
-soft reset, which no pin marks, and is left open.
+of the ``cluster`` run. Four cannot change an output under the rules of :doc:`interface`.
+One of them, 105, changes only STATUS[6] in a cycle that no read can sample. The
+wider change of all the E2 control flops would count a merge step made in the first clock
+cycle of a datapath soft reset, against the counters' rule in :doc:`interface`; the
+simulator runs catch that with an assertion on the RTL's own signals, which the sign-off's
+pin-only bench leaves out.
 
 .. list-table::
    :header-rows: 1
@@ -244,8 +247,8 @@ soft reset, which no pin marks, and is left open.
      - bench run ``cluster``: forced close behind a waiting hit
    * - 105
      - the clear of the E2 control flops stuck at 0 (cluster_engine.sv line 288)
-     - open
-     - MERGES can count one merge more when a merge step falls in the first cycle of a datapath soft reset.
+     - equivalent
+     - Only e2_read loses its clear. In the second cycle of a reset it reaches only STATUS[6], which no read take can sample then. Clearing none of the E2 flops would count a merge step of the reset's first cycle, which the ``reset_soft`` merge sweep and the counter rule assertion catch in the simulator runs.
    * - 107
      - ``e3_merge`` stuck at 0 for ``base_peak_tot`` (cluster_engine.sv line 405)
      - equivalent
@@ -297,28 +300,42 @@ apart, and a bench cannot present one, because the macros are simulated from the
 Mutant 105
 ~~~~~~~~~~
 
+The sign-off's mutant takes the clear away from one flop of the E2 control block,
+e2_read, as its mutant list names it ("in the logic of u_core.u_cluster_engine.e2_read").
 Every term loaded into the E2 control flops (hit_join, alloc, evict, merge_made,
-table_close and flush_issue) contains phase_read. In a write cycle they are all zero, so
-loading them gives the zeros that the clear gives. Reset holds phase_write at 0, so in reset
-the mutant loads the terms in every cycle. After the first reset edge e1_valid and
-close_candidate_valid are zero, and the terms stay zero. The flops therefore differ from the
-original only in the second cycle of a reset, and only when a term was set in its first.
+table_close and flush_issue) contains phase_read, so in a write cycle loading them gives the
+zeros that the clear gives. Reset holds phase_write at 0, and after the first reset edge
+e1_valid and close_candidate_valid are zero, so the terms stay zero. e2_read therefore
+differs from the original only in the second cycle of a reset, and only when a term was set
+in its first. In that cycle the read data register does not load, because phase_write is
+0, and e3_bypass is cleared by the reset. The one reader left is engine_idle, which reaches
+STATUS[6] and is sampled only by an SPI read take. A take is ignored during rst_n, and after
+the write that starts a soft reset the next take is a frame away, so no output changes.
+With the same change made in a copy of the RTL, every bench run passes and the merge sweep
+below reads the same MERGES counts as the original.
 
-In that cycle the bank updates, frees, lapses and flushes act on entries that the same edge
-clears, the E3 flops are cleared, and the read data register does not load. engine_idle
-reaches STATUS, which is sampled only by an SPI read take. A take is ignored during rst_n,
-and after the write that starts a soft reset the next take is a frame away. The one output left is the merge count. At rst_n the
-counters are held clear from a cycle before the datapath reset starts, so the extra pulse is
-lost. A datapath soft reset keeps the counters, so a merge step in its first cycle is counted
-by the mutant and not by the original.
+The wider change, the clear of all seven E2 control flops or of e2_merge alone, does reach
+an output: a merge step in the first cycle of a datapath soft reset gives a MERGES pulse in
+its second cycle, which the counters' rule in :doc:`interface` forbids. The simulator runs
+build the bench with ``counter_reset_check``, which binds into clu_core and asserts in every
+cycle of every run that none of the ten increment pulses is high in a cycle after a cycle
+of datapath reset. The ``reset_soft`` run sweeps the CONTROL write that starts the reset
+over 24 offsets, one clk period apart, across a stream of 48 merging cluster pairs. In
+Verilator 4 of the 24 offsets put a merge step in the reset's first cycle (offsets 1, 10,
+17 and 18), and 3 in the simulator (2, 9 and 10), whose ordering at the bench's edges moves
+the merge steps by about one offset. MERGES counted 20 to 23 of the stream's 48 merges in
+both. With the wider change in a copy of the RTL, the run fails at the first of those
+offsets in both, on a MERGES pulse in the reset's second cycle. ``make counter-rule`` runs the
+sweep with the assertion, and ``make counter-rule-fault`` makes that copy and must see the
+failure; CI runs both.
 
-The reset starts two clk cycles after the CONTROL write is taken, and the take follows the
-last spi_sck edge through the request synchronizer. The merge step follows the hits through
-the link FIFO's synchronizers, the sorter and E1. The interface fixes neither delay to a
-cycle, and the merge count of a merge under way as the reset starts is not specified. A
-bench could tell the two designs apart only by sweeping the reset across a merge step and
-comparing MERGES with another count whose last counted cycle the RTL happens to align with
-it, which would tie the bench to the pipeline's internal timing. No such test is written.
+The sign-off bench leaves the checker out: the sign-off's design check refuses a bench that
+binds or refers inside the design, and its mutant check runs the bench on a flattened
+netlist that has no clu_core and no internal names. At the pins the wider change shows only
+as a MERGES count one higher than the original gives at that offset, and a check of it
+would need the count expected at each offset, which follows the synchronizers' and the
+pipeline's cycle timing and not the interface, and which already differs between the two
+simulators.
 
 Mutant 107
 ~~~~~~~~~~

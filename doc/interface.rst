@@ -323,6 +323,15 @@ BIST with both soft resets set, and 0x00F0 when the chip is idle and out of rese
 Counters are 32 bits and wrap. Clear counters sets every counter to zero in one cycle
 and leaves the captured high half as it is.
 
+A datapath soft reset stops the datapath's counts after its first clk cycle. HITS_IN,
+LATE_DROPS, BUCKET_FULL_DROPS, WINDOW_OVERFLOW_DROPS, JUMPS, FLUSHES, MERGES, FORCED_CLOSES,
+CLUSTERS_CLOSED and QUEUE_DROPS take no increment from the second cycle of the reset up to
+and including the first cycle after it is cleared. The increment of the reset's first cycle
+carries an event of that cycle or of the cycle before it, and is the last one counted. A
+merge step made in the reset's first cycle is lost with its entries and is not counted.
+FIFO_LOST, FRAMING_ERRORS and FIFO_DISCARDS count through the reset, and RECORDS_SENT
+counts the record that the output link finishes.
+
 Unless a datapath soft reset or rst_n comes first, every hit taken from the FIFO is either
 filed or counted in exactly one of LATE_DROPS, BUCKET_FULL_DROPS and WINDOW_OVERFLOW_DROPS.
 Every filed hit then ends in a cluster, and every closed cluster ends as a sent record or in

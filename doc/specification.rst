@@ -473,6 +473,15 @@ While the datapath is in reset, the link receiver ignores frames, the FIFO read 
 discards and counts what it holds, and the transmitter finishes the record it is sending
 and then stays idle. No port accepts a transfer while the logic behind it is in reset.
 
+The event counters are kept through a datapath soft reset, but the datapath's own
+counts stop after its first clk cycle. Their increment pulses come from registers that the
+reset clears, or from a register and a ready, so a pulse in the first cycle of the reset
+carries an event of that cycle or of the cycle before it and is the last one counted, and
+none follows until the second cycle after the reset is cleared. A merge step in the
+reset's first cycle is lost with its entries, since the engine's E2 controls are cleared
+by the reset, and is not counted. The link FIFO's counts and RECORDS_SENT go on, as
+:doc:`interface` lists for each counter.
+
 Memory BIST
 -----------
 

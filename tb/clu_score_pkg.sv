@@ -2,6 +2,13 @@ package clu_score_pkg;
 
   import clu_ref_pkg::*;
 
+  // tallies of counter_reset_check, which binds into clu_core of the RTL; they stay at zero, and
+  // rule_check_bound low, in a bench built without it or around a netlist, which has no clu_core
+  bit rule_check_bound = 0;
+  int unsigned rule_violations = 0;
+  int unsigned datapath_reset_starts = 0;
+  int unsigned first_cycle_merge_steps = 0;
+
   class record_check;
 
     // multiset difference: what a holds beyond b

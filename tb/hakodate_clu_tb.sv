@@ -331,6 +331,13 @@ module hakodate_clu_tb;
       fail($sformatf("traffic left %0d outcomes open in the model", model.ambiguous));
       foreach (model.notes[i]) $display("    %s", model.notes[i]);
     end
+    if (rule_check_bound) begin
+      $display("counter rule: %0d datapath reset starts, %0d with a merge step in their first cycle, %0d violations",
+               datapath_reset_starts, first_cycle_merge_steps, rule_violations);
+      if (rule_violations != 0) fail($sformatf("counter rule: %0d counter pulses after a cycle of datapath reset", rule_violations));
+    end else begin
+      $display("counter rule: not checked, counter_reset_check is not in this build or has no clu_core to bind to");
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1231,6 +1238,92 @@ module hakodate_clu_tb;
   endtask
 
   // soft resets in mid-traffic and at their edges
+  // The CONTROL write that starts the datapath soft reset, swept in clk periods across a stream
+  // of merging clusters. Each of the 48 triples is two clusters one pixel apart and a hit that
+  // bridges them, so merge steps come about every seven clk cycles while the buckets are
+  // released. Where the bench is built with counter_reset_check (the simulator runs of tb/*.sv),
+  // that checker asserts the counters' rule in every cycle and tallies the offsets whose merge
+  // step falls in the reset's first cycle. The sign-off bench keeps to the pins and leaves it out.
+  localparam int SWEEP_OFFSETS = 24;
+  localparam real SWEEP_LEAD_NS = 100.0;
+
+  task automatic soft_reset_merge_sweep();
+    bit [63:0] expected[$];
+    bit [63:0] got[$];
+    bit [63:0] unexpected[$];
+    longint unsigned stamps[$];
+    longint unsigned merges_before;
+    longint unsigned merges_after;
+    int unsigned steps_before;
+    int unsigned hit_offsets;
+    string hit_list;
+    string count_list;
+    clu_ref_model full;
+    longint t;
+
+    configure(8, 2, 0);
+    hit_offsets = 0;
+    hit_list = "";
+    count_list = "";
+    for (int k = 0; k < SWEEP_OFFSETS; k++) begin
+      read_counter_low(MERGES, merges_before);
+      steps_before = first_cycle_merge_steps;
+      full = model.fork_empty();
+      for (int b = 0; b < 8; b++) begin
+        for (int j = 0; j < 6; j++) begin
+          bit [1:0] sensor;
+          bit [7:0] x;
+          bit [7:0] y;
+          sensor = 2'(j % 4);
+          x = 8'(20 + 8 * (j / 4) + 24 * (b % 4));
+          y = 8'(60 + 4 * b);
+          t = 20'h3_0000 + 16 * b + 2 * j;
+          begin
+            bit [47:0] triple[3];
+            triple[0] = make_hit(sensor, x, y, 10'(100 + j), 20'(t));
+            triple[1] = make_hit(sensor, 8'(x + 2), y, 10'(200 + j), 20'(t));
+            triple[2] = make_hit(sensor, 8'(x + 1), y, 10'(300 + j), 20'(t + 1));
+            foreach (triple[i]) begin
+              full.hit_in(triple[i]);
+              u_link.hit(triple[i]);
+            end
+          end
+        end
+      end
+      #(SWEEP_LEAD_NS + k * clk_period_ns);
+      write_register(CONTROL, 16'h0002);
+      wait_link_idle();
+      #(1000.0);
+      read_counter_low(MERGES, merges_after);
+      full.flush();
+      full.take_records(expected);
+      collect(got, stamps);
+      record_difference(got, expected, unexpected);
+      if (unexpected.size() != 0) report_difference($sformatf("merge sweep offset %0d: records before the reset", k), expected, got);
+      if (((merges_after - merges_before) & 16'hffff) > full.counter[MERGES] - model.counter[MERGES])
+        fail($sformatf("merge sweep offset %0d: MERGES rose by %0d, the stream makes %0d", k,
+                       (merges_after - merges_before) & 16'hffff, full.counter[MERGES] - model.counter[MERGES]));
+      if (first_cycle_merge_steps != steps_before) begin
+        hit_offsets++;
+        hit_list = {hit_list, $sformatf(" %0d", k)};
+      end
+      count_list = {count_list, $sformatf(" %0d", (merges_after - merges_before) & 16'hffff)};
+      write_register(CONTROL, 16'h0000);
+      #(16 * RX_PERIOD_NS + 100.0);
+      model.reset_datapath();
+    end
+    $display("merge sweep: merges counted before the reset at offsets 0 to %0d, of %0d in the stream:%s", SWEEP_OFFSETS - 1,
+             full.counter[MERGES] - model.counter[MERGES], count_list);
+    adopt_counters(14'((1 << HITS_IN) | (1 << MERGES) | (1 << FORCED_CLOSES) | (1 << CLUSTERS_CLOSED) | (1 << FIFO_DISCARDS)));
+    if (rule_check_bound) begin
+      $display("merge sweep: %0d of %0d offsets put a merge step in the first cycle of the datapath reset:%s", hit_offsets,
+               SWEEP_OFFSETS, hit_list);
+      if (hit_offsets == 0) fail("merge sweep: no offset put a merge step in the first cycle of the datapath reset");
+    end else begin
+      $display("merge sweep: counter_reset_check is not in this build or has no clu_core to bind to, first cycles not seen");
+    end
+  endtask
+
   task automatic test_reset_soft();
     bit [63:0] expected[$];
     bit [63:0] got[$];
@@ -1409,6 +1502,7 @@ module hakodate_clu_tb;
       check_probes($sformatf("soft reset 0x%0h, hits %0d rx cycles after each request", control, offset), probes,
                    control[1]);
     end
+    soft_reset_merge_sweep();
     expect_register(CONTROL, 16'h0000, "soft resets: control");
     final_interval("soft resets");
     check_counters("soft resets");
