@@ -60,11 +60,17 @@ bist-final-stuck-bit: $(HANDOFF_SUMS)
 	grep -q "^assign A_DOUT = {dr_r" $(FINAL_SIM_BUILD)/stuck_bit/sram_1p_core_stuck.v
 	$(call bist_final_run,stuck_bit,$(abspath $(FINAL_SIM_BUILD))/stuck_bit/sram_1p_core_stuck.v)
 
-# a report with a setup miss on a register's D pin beside one on a synchronizer's first stage must fail the filter
-FINAL_SIM_TCHK_BAD = tests/cases/tchk_d_pin.tsv
+# a report with a setup miss on a register's D pin beside one on a synchronizer's first stage must fail
+# the filter; the report is written from the run's own delay file, whose limits follow the layout
+FINAL_SIM_TCHK_BAD = $(FINAL_SIM_BUILD)/tchk_bad/timing_checks.tsv
+FINAL_SIM_TCHK_BAD_INSTANCES = u_core.u_csr_block.u_request_sync.first_stage$$_DFF_P_ u_core.u_link_rx.data_capture[9]$$_DFF_P_
 
 bist-final-tchk-bad: $(HANDOFF_SUMS)
+	@mkdir -p $(dir $(FINAL_SIM_TCHK_BAD))
+	python3 tools/timing_checks.py --write-case $(FINAL_SIM_TCHK_BAD) --sdf $(FINAL_SIM_SDF) --mtm $(FINAL_SIM_MTM) \
+	  --scope bist_final_tb.dut --report - --netlist - $(addprefix --case-instance ',$(addsuffix ',$(FINAL_SIM_TCHK_BAD_INSTANCES)))
 	output=$$($(call final_sim_timing_checks,$(FINAL_SIM_TCHK_BAD)) 2>&1; echo "exit $$?"); echo "$$output"; \
 	  echo "$$output" | grep -q '^exit 1$$' \
-	    && echo "$$output" | grep -q '^violation .*u_link_rx\.data_capture\[9\].* \$$setup D fall to CLK rise.*NOT ALLOWED' \
+	    && echo "$$output" | grep -q '^violation .*u_link_rx\.data_capture\[9\].* \$$setup .*D .*NOT ALLOWED' \
+	    && echo "$$output" | grep -q '^violation .*u_request_sync\.first_stage.*: allowed' \
 	    && echo "$$output" | grep -q '^timing checks: 2 violation(s), 1 allowed, 1 not allowed$$'

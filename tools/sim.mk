@@ -122,3 +122,28 @@ handoff-depth: $(BENCH_RTL) $(BENCH_FILES) $(HANDOFF_PROBE)
 	  || { echo "handoff-depth: the copy differs from rtl/table_manager.sv in other than two lines"; exit 1; }
 	$(call handoff_run,1,$(HANDOFF_COPY_RTL))
 	$(call handoff_run,$(HANDOFF_DEPTH_FROM),$(BENCH_RTL))
+
+# The counter rule around a datapath soft reset is asserted inside the design by
+# tb/counter_reset_check.sv, bound into clu_core. The sign-off bench refuses a bench that reaches
+# inside the design, and leaves the checker out (design.json), so these runs hold the rule: the
+# reset_soft run with its merge sweep must see merge steps in a reset's first cycle and no
+# violation, and must fail on a copy whose E2 control flops lose their clear.
+COUNTER_FAULT_DIR = $(BENCH_BUILD)/counter_fault
+.PHONY: counter-rule counter-rule-fault
+counter-rule: $(BENCH_VERILATOR)
+	$(call verilator_run,counter_rule,+test=reset_soft)
+	grep -E '^(counter rule|merge sweep: [0-9]+ of)' $(BENCH_BUILD)/runs/counter_rule.log
+	grep -qE '^counter rule: [0-9]+ datapath reset starts, [1-9][0-9]* with a merge step in their first cycle, 0 violations' \
+	  $(BENCH_BUILD)/runs/counter_rule.log
+
+counter-rule-fault: $(BENCH_RTL) $(BENCH_FILES)
+	rm -rf $(COUNTER_FAULT_DIR) && mkdir -p $(COUNTER_FAULT_DIR)/rtl
+	cp $(BENCH_RTL) $(COUNTER_FAULT_DIR)/rtl/
+	sed -i 's/if (reset || phase_write) begin/if (1'"'"'b0) begin/' $(COUNTER_FAULT_DIR)/rtl/cluster_engine.sv
+	test $$(diff rtl/cluster_engine.sv $(COUNTER_FAULT_DIR)/rtl/cluster_engine.sv | grep -c '^>') -eq 1
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN --timescale 1ns/1ps -DFUNCTIONAL \
+	  --top hakodate_clu_tb -Mdir $(COUNTER_FAULT_DIR)/obj -j $(BENCH_THREADS) $(BENCH_MODELS) \
+	  $(addprefix $(COUNTER_FAULT_DIR)/rtl/,$(notdir $(BENCH_RTL))) $(BENCH_FILES) > $(COUNTER_FAULT_DIR)/build.log 2>&1
+	! $(COUNTER_FAULT_DIR)/obj/Vhakodate_clu_tb +test=reset_soft +period_ns=$(BENCH_PERIOD_NS) > $(COUNTER_FAULT_DIR)/run.log 2>&1 \
+	  || ! grep -v '^- ' $(COUNTER_FAULT_DIR)/run.log | tail -1 | grep -qx 'BENCH PASS'
+	grep -m1 'counter pulses' $(COUNTER_FAULT_DIR)/run.log

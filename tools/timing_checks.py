@@ -257,6 +257,29 @@ def describe(group):
     return f"{data} to {ref}" if ref else data
 
 
+def write_case(args):
+    """A report in the simulator's form with one setup miss on D of each named instance, 40 ps short."""
+    try:
+        sdf = read_sdf(args.sdf, set(args.case_instance), args.mtm)
+    except InputError as error:
+        print(f"FAIL timing checks: {error}")
+        return 2
+    lines = ["\t".join(COLUMNS)]
+    for index, name in enumerate(args.case_instance):
+        limits = [values[0] for kind, values, ports in sdf.get(name, [])
+                  if kind in ("SETUP", "SETUPHOLD") and ports and ports[0][1] == "D" and values and values[0]]
+        if not limits:
+            print(f"FAIL timing checks: no setup check on D of {name} in {args.sdf}")
+            return 2
+        limit = round(limits[0])
+        t_event = 1000000 * (index + 1)
+        lines.append("\t".join(str(v) for v in (t_event, f"{args.scope}.{name}", "case", "$setup",
+                                                   t_event + limit - 40, t_event, limit, 40)))
+    Path(args.write_case).write_text("\n".join(lines) + "\n")
+    print(f"wrote {args.write_case}: {len(args.case_instance)} setup misses on D")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--report", required=True, help="the simulator's timing-check report (TSV)")
@@ -266,7 +289,12 @@ def main():
     parser.add_argument("--scope", required=True, help="the netlist's instance in the testbench, such as tb.dut")
     parser.add_argument("--held", action="append", default=[], metavar="PORT=LEVEL",
                         help="a port that the testbench holds at one level for the whole run")
+    parser.add_argument("--write-case", metavar="TSV",
+                        help="write a bad report instead: a setup miss on D of each --case-instance, limits from the delay file")
+    parser.add_argument("--case-instance", action="append", default=[], help="instance of the bad report, without the scope")
     args = parser.parse_args()
+    if args.write_case:
+        return write_case(args)
     try:
         held = {}
         for item in args.held:
