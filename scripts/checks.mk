@@ -67,14 +67,44 @@ check-port-skew-fault:
 	grep -q '^FAIL no parasitics' $(CHECKS_BUILD)/skew/no_spef.log
 
 # the kit's full deck on the merged GDS, with the SRAMs' and pads' own layout, which sign-off
-# reads as black boxes; markers that the kit's cells hold as shipped are allowed by name
+# reads as black boxes; markers that the kit's cells hold as shipped are allowed by name.
+# The deck's runner splits its rule tables over parallel parts (--mp), which finish in about half
+# an hour. Its extra rule set (sg13g2_maximal.drc) is one part that runs on one core in either of
+# its modes (deep, the default, or flat), so it is started on its own, with the switches that the
+# runner gives it and each printed rule line stamped with the time, and its progress is reported
+# even if it has not finished. Recommended rules are left out.
 KIT_DRC_DIR = build/checks/kit_drc
 KIT_DRC_ALLOWED = metal1_pin_Offgrid:RM_IHPSG13_1P_64x64_c2_bm_bist
+KIT_DRC_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+KIT_DRC_PARTS = 8
+KIT_DRC_EXTRA_MODE = deep
+KIT_DRC_EXTRA_DIR = $(KIT_DRC_DIR)/extra_$(KIT_DRC_EXTRA_MODE)
+KIT_DRC_SWITCHES = -rd drc_json_default=$(KIT_DRC_DECKS)/rule_decks/sg13g2_tech_default.json \
+  -rd drc_json=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json \
+  -rd precheck_drc=false -rd disable_extra_rules=false -rd no_feol=true -rd no_beol=true -rd no_offgrid=false \
+  -rd no_angle=false -rd density_sanity=false -rd density=true -rd no_forbidden=true -rd no_pin=true \
+  -rd no_recommended=true -rd topcell=hakodate_clu -rd tables=sg13g2_maximal
+STAMP_LINES = python3 -u -c 'import sys, time; [print(time.strftime("%Y-%m-%d %H:%M:%S"), line, end="", flush=True) for line in sys.stdin]'
 
-.PHONY: kit-drc
+.PHONY: kit-drc kit-drc-tables kit-drc-extra kit-drc-summary
 kit-drc: $(FINAL_GDS)
-	rm -rf $(KIT_DRC_DIR) && mkdir -p $(KIT_DRC_DIR)
-	python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(abspath $(FINAL_GDS)) \
-	  --topcell=hakodate_clu --run_dir=$(abspath $(KIT_DRC_DIR)) --mp=8 --density_thr=8 --no_recommended \
-	  > $(KIT_DRC_DIR)/run.log 2>&1; tail -3 $(KIT_DRC_DIR)/run.log
-	python3 scripts/drc_summary.py $(KIT_DRC_DIR) $(FINAL_GDS) --allow $(KIT_DRC_ALLOWED)
+	$(MAKE) --no-print-directory -j2 kit-drc-tables kit-drc-extra; $(MAKE) --no-print-directory kit-drc-summary
+
+kit-drc-tables: $(FINAL_GDS)
+	rm -rf $(KIT_DRC_DIR)/tables && mkdir -p $(KIT_DRC_DIR)/tables && rm -f $(KIT_DRC_DIR)/*.lyrdb $(KIT_DRC_DIR)/*.log
+	python3 $(KIT_DRC_DECKS)/run_drc.py --path=$(abspath $(FINAL_GDS)) \
+	  --topcell=hakodate_clu --run_dir=$(abspath $(KIT_DRC_DIR))/tables --mp=$(KIT_DRC_PARTS) --density_thr=8 \
+	  --no_recommended --disable_extra_rules > $(KIT_DRC_DIR)/tables/run.log 2>&1; tail -3 $(KIT_DRC_DIR)/tables/run.log
+
+kit-drc-extra: $(FINAL_GDS)
+	rm -rf $(KIT_DRC_EXTRA_DIR) && mkdir -p $(KIT_DRC_EXTRA_DIR)
+	sha256sum $(FINAL_GDS) > $(KIT_DRC_EXTRA_DIR)/input.sha256
+	echo "start" | $(STAMP_LINES) > $(KIT_DRC_EXTRA_DIR)/rules.log
+	script -qfec "klayout -b -r $(KIT_DRC_DECKS)/rule_decks/sg13g2_maximal.drc -rd threads=1 \
+	  -rd run_mode=$(KIT_DRC_EXTRA_MODE) $(KIT_DRC_SWITCHES) -rd input=$(abspath $(FINAL_GDS)) \
+	  -rd report=$(abspath $(KIT_DRC_EXTRA_DIR))/sg13g2_maximal.lyrdb \
+	  -rd log=$(abspath $(KIT_DRC_EXTRA_DIR))/sg13g2_maximal.log" /dev/null | tr -d '\r' | $(STAMP_LINES) >> $(KIT_DRC_EXTRA_DIR)/rules.log
+
+kit-drc-summary:
+	python3 scripts/drc_summary.py $(KIT_DRC_DIR)/tables $(FINAL_GDS) --allow $(KIT_DRC_ALLOWED) \
+	  --extra $(KIT_DRC_EXTRA_DIR) --extra-deck $(KIT_DRC_DECKS)/rule_decks/sg13g2_maximal.drc

@@ -15,11 +15,68 @@ parser.add_argument("run_dir")
 parser.add_argument("gds")
 parser.add_argument("--allow", nargs="*", default=[],
                     help="RULE:MASTER pairs that stand as shipped inside a kit cell")
+parser.add_argument("--extra", help="folder of the extra rule set's own run (rules.log, its marker database)")
+parser.add_argument("--extra-deck", help="the extra rule set's deck, whose rules are counted")
 arguments = parser.parse_args()
 
 reports = sorted(glob.glob(os.path.join(arguments.run_dir, "*.lyrdb")))
 if not reports:
     sys.exit("FAIL no marker database in %s" % arguments.run_dir)
+
+# run time of each part, from the line with which the deck ends its own log
+for report in reports:
+    log = report[:-len(".lyrdb")] + ".log"
+    seconds = None
+    if os.path.exists(log):
+        for line in open(log, errors="replace"):
+            found = re.search(r"completed in ([0-9.]+) seconds", line)
+            if found:
+                seconds = float(found.group(1))
+    if seconds is None:
+        sys.exit("FAIL %s has no run time; the part did not end" % log)
+    print("part %-40s %8.1f s" % (os.path.basename(report), seconds))
+
+# the extra rule set: finished, or how far it came
+extra_failed = 0
+if arguments.extra:
+    deck_rules = []
+    for line in open(arguments.extra_deck):
+        deck_rules += [name for name in re.findall(r'output\("([^"]+)"', line) if name not in deck_rules]
+    stamp = r"(\d{4}-\d\d-\d\d \d\d:\d\d:\d\d)"
+    start = None
+    done = []
+    rules_log = os.path.join(arguments.extra, "rules.log")
+    if not os.path.exists(rules_log):
+        sys.exit("FAIL %s is missing" % rules_log)
+    for line in open(rules_log, errors="replace"):
+        found = re.match(stamp + r" start", line)
+        if found and start is None:
+            start = found.group(1)
+        found = re.match(stamp + r" Rule (\S+): (\d+) error", line)
+        if found:
+            done.append((found.group(1), found.group(2), int(found.group(3))))
+    if start is None:
+        sys.exit("FAIL %s has no start line" % rules_log)
+    import datetime
+    def minutes(stamp_text):
+        begin = datetime.datetime.strptime(start, "%Y-%m-%d %H:%M:%S")
+        return (datetime.datetime.strptime(stamp_text, "%Y-%m-%d %H:%M:%S") - begin).total_seconds() / 60.0
+    extra_report = os.path.join(arguments.extra, "sg13g2_maximal.lyrdb")
+    finished = os.path.exists(extra_report) and any("completed in" in line for line in
+                                                    open(os.path.join(arguments.extra, "rules.log"), errors="replace"))
+    marked = [(rule, count) for _, rule, count in done if count]
+    print("extra rules: %d of %d rules printed, %d markers, %s" % (
+        len(done), len(deck_rules), sum(count for _, count in marked),
+        "finished after %.1f min" % minutes(done[-1][0]) if finished and done else
+        "NOT FINISHED: the last rule printed, %s, at %.1f min; the next is %s" % (
+            done[-1][1] if done else "none", minutes(done[-1][0]) if done else 0.0,
+            deck_rules[len(done)] if len(done) < len(deck_rules) else "none")))
+    for rule, count in marked:
+        print("extra rule %-22s %6d markers" % (rule, count))
+    if finished:
+        reports.append(extra_report)
+    else:
+        extra_failed = 1
 
 layout = kdb.Layout()
 layout.read(arguments.gds)
@@ -82,4 +139,6 @@ for (rule, master), count in sorted(counts.items()):
     print("%-8s %-22s %6d in %-36s first at (%.2f, %.2f) in %s" % (verdict, rule, count, master, point.x, point.y,
                                                                      deepest))
 print("%d reports, %d rule and cell pairs with markers, %d not allowed" % (len(reports), len(counts), failed))
-sys.exit(1 if failed else 0)
+if extra_failed:
+    print("FAIL the extra rule set did not finish")
+sys.exit(1 if failed or extra_failed else 0)
