@@ -229,8 +229,9 @@ reads M0 and M1 in a free read slot, no earlier than the slot after the entry's 
 and hands both words to the centroid unit through a three-entry queue. Issue stalls while
 a close waits and that queue has no room for it, counting the close already on its way.
 The queue is three deep because, in a saturated window of four-hit clusters, almost every
-allocation evicts a lapsed entry, and a one-deep hand-off lost 61 read slots in 3,200
-hits of the workload run.
+allocation evicts a lapsed entry. In the workload run (``make handoff-depth``, on the RTL of
+release 1.0.1), a one-deep hand-off loses 289 read slots in 4,750 hits and the three-deep
+queue 26, and the burst after the idle flush takes 2.184 instead of 2.005 clk cycles per hit.
 
 Centroid unit and output
 ------------------------
