@@ -84,7 +84,7 @@ KIT_DRC_SWITCHES = -rd drc_json_default=$(KIT_DRC_DECKS)/rule_decks/sg13g2_tech_
   -rd precheck_drc=false -rd disable_extra_rules=false -rd no_feol=true -rd no_beol=true -rd no_offgrid=false \
   -rd no_angle=false -rd density_sanity=false -rd density=true -rd no_forbidden=true -rd no_pin=true \
   -rd no_recommended=true -rd topcell=hakodate_clu -rd tables=sg13g2_maximal
-STAMP_LINES = python3 -u -c 'import sys, time; [print(time.strftime("%Y-%m-%d %H:%M:%S"), line, end="", flush=True) for line in sys.stdin]'
+STAMP_LINES = python3 -u -c 'import sys, time; [print(time.strftime("%Y-%m-%d %H:%M:%S"), line.replace("\r", ""), end="", flush=True) for line in sys.stdin]'
 
 .PHONY: kit-drc kit-drc-tables kit-drc-extra kit-drc-summary
 kit-drc: $(FINAL_GDS)
@@ -103,7 +103,7 @@ kit-drc-extra: $(FINAL_GDS)
 	script -qfec "klayout -b -r $(KIT_DRC_DECKS)/rule_decks/sg13g2_maximal.drc -rd threads=1 \
 	  -rd run_mode=$(KIT_DRC_EXTRA_MODE) $(KIT_DRC_SWITCHES) -rd input=$(abspath $(FINAL_GDS)) \
 	  -rd report=$(abspath $(KIT_DRC_EXTRA_DIR))/sg13g2_maximal.lyrdb \
-	  -rd log=$(abspath $(KIT_DRC_EXTRA_DIR))/sg13g2_maximal.log" /dev/null | tr -d '\r' | $(STAMP_LINES) >> $(KIT_DRC_EXTRA_DIR)/rules.log
+	  -rd log=$(abspath $(KIT_DRC_EXTRA_DIR))/sg13g2_maximal.log" /dev/null | $(STAMP_LINES) >> $(KIT_DRC_EXTRA_DIR)/rules.log
 
 kit-drc-summary:
 	python3 scripts/drc_summary.py $(KIT_DRC_DIR)/tables $(FINAL_GDS) --allow $(KIT_DRC_ALLOWED) \
