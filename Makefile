@@ -46,7 +46,7 @@ check-placed-bad: $(PLACED_DEF)
 	done
 
 # the landing checks; each step runs even when an earlier one failed, and the summary line counts them
-CI_STEPS = bench synth place check-placed check-placed-bad equivalence early check_floorplan check_floorplan_bad check-signal-layers-bad utilization-placed utilization-bad check-em-fault ir-report-fault bench-fault counter-rule counter-rule-fault clear-noise-log-bad
+CI_STEPS = bench synth place check-placed check-placed-bad equivalence early check_floorplan check_floorplan_bad check-signal-layers-bad utilization-placed utilization-bad check-em-fault ir-report-fault bench-fault counter-rule counter-rule-fault clear-noise-log-bad check-ndr-spacing-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -60,7 +60,7 @@ ci:
 	test $$failed -eq 0
 
 # the project's own sign-off scripts, on the final layout and the sign-off run's results
-OWN_CHECKS = check-em ir-report check-clock-trunk check-port-skew check-signal-layers scan-sim xprop bist-final utilization clear-nets clear-noise-log
+OWN_CHECKS = check-em ir-report check-clock-trunk check-port-skew check-signal-layers scan-sim xprop bist-final utilization clear-nets clear-noise-log check-ndr-spacing
 
 # no routed signal wire above Metal5, the stand-in for the sign-off layer check that also counts the bond pads
 check-signal-layers:

@@ -108,3 +108,20 @@ kit-drc-extra: $(FINAL_GDS)
 kit-drc-summary:
 	python3 scripts/drc_summary.py $(KIT_DRC_DIR)/tables $(FINAL_GDS) --allow $(KIT_DRC_ALLOWED) \
 	  --extra $(KIT_DRC_EXTRA_DIR) --extra-deck $(KIT_DRC_DECKS)/rule_decks/sg13g2_maximal.drc
+
+# the spare cells' table of the integration notes, generated from the final layout
+.PHONY: spare-table
+spare-table: $(FINAL_DEF)
+	python3 scripts/spare_report.py $(FINAL_DEF) -o doc/spare_cells.rst
+
+# the clear trees' double spacing, held by the router, read back from the final layout's wires
+NDR_SPACING = python3 scripts/check_ndr_spacing.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --rule async_clear_2s
+.PHONY: check-ndr-spacing check-ndr-spacing-bad
+check-ndr-spacing: $(FINAL_DEF)
+	$(NDR_SPACING) $(FINAL_DEF)
+
+# two wires 0.3 um apart, one under the rule, must fail
+check-ndr-spacing-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	! $(NDR_SPACING) tests/cases/ndr_close.def > $(CHECKS_BUILD)/ndr_spacing_bad.log
+	grep -q '^FAIL Metal2 .* gap 0.300 um < 0.420 um between clear and neighbour' $(CHECKS_BUILD)/ndr_spacing_bad.log
