@@ -100,7 +100,7 @@ kit-drc-extra: $(FINAL_GDS)
 	rm -rf $(KIT_DRC_EXTRA_DIR) && mkdir -p $(KIT_DRC_EXTRA_DIR)
 	sha256sum $(FINAL_GDS) > $(KIT_DRC_EXTRA_DIR)/input.sha256
 	echo "start" | $(STAMP_LINES) > $(KIT_DRC_EXTRA_DIR)/rules.log
-	script -qfec "klayout -b -r $(KIT_DRC_DECKS)/rule_decks/sg13g2_maximal.drc -rd threads=1 \
+	script -qfec "klayout -b -rm $(abspath scripts/stdout_sync.rb) -r $(KIT_DRC_DECKS)/rule_decks/sg13g2_maximal.drc -rd threads=1 \
 	  -rd run_mode=$(KIT_DRC_EXTRA_MODE) $(KIT_DRC_SWITCHES) -rd input=$(abspath $(FINAL_GDS)) \
 	  -rd report=$(abspath $(KIT_DRC_EXTRA_DIR))/sg13g2_maximal.lyrdb \
 	  -rd log=$(abspath $(KIT_DRC_EXTRA_DIR))/sg13g2_maximal.log" /dev/null | $(STAMP_LINES) >> $(KIT_DRC_EXTRA_DIR)/rules.log

@@ -23,18 +23,21 @@ reports = sorted(glob.glob(os.path.join(arguments.run_dir, "*.lyrdb")))
 if not reports:
     sys.exit("FAIL no marker database in %s" % arguments.run_dir)
 
-# run time of each part, from the line with which the deck ends its own log
-for report in reports:
-    log = report[:-len(".lyrdb")] + ".log"
+# run time of each part, from the line with which the deck ends its own log (the runner merges
+# the parts' marker databases into one)
+part_logs = sorted(path for path in glob.glob(os.path.join(arguments.run_dir, "*.log"))
+                   if not os.path.basename(path).startswith(("run.log", "drc_run_")))
+if not part_logs:
+    sys.exit("FAIL no part logs in %s" % arguments.run_dir)
+for log in part_logs:
     seconds = None
-    if os.path.exists(log):
-        for line in open(log, errors="replace"):
-            found = re.search(r"completed in ([0-9.]+) seconds", line)
-            if found:
-                seconds = float(found.group(1))
+    for line in open(log, errors="replace"):
+        found = re.search(r"completed in ([0-9.]+) seconds", line)
+        if found:
+            seconds = float(found.group(1))
     if seconds is None:
         sys.exit("FAIL %s has no run time; the part did not end" % log)
-    print("part %-40s %8.1f s" % (os.path.basename(report), seconds))
+    print("part %-44s %8.1f s" % (os.path.basename(log)[:-len(".log")], seconds))
 
 # the extra rule set: finished, or how far it came
 extra_failed = 0
