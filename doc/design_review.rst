@@ -6,7 +6,8 @@ had only the requirements and the plan. Each finding below was shown with a fail
 The plan was changed for every finding, and the change is part of :doc:`specification`.
 A second review of the plan added the cases SR-1 to SR-6. Findings made later, by the
 protocol models or during implementation, follow as LF rows. The RV rows come from reading the
-layout and the sign-off configuration of run full-02.
+layout and the sign-off configuration of run full-02; RV-9 to RV-13 from reading release 1.0
+as a block hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -212,6 +213,31 @@ layout and the sign-off configuration of run full-02.
      - The committed pictures were of an older outline or hidden under the supply grid, and the freeze rule sent every later RTL change to eco/.
      - Pictures of the final layout without the grid are drawn by ``make picture layout_picture``. The freeze rule applies to changes asked for as an ECO, and a closure fix with a reason changes the RTL itself.
      - doc/images; :doc:`specification`, RTL freeze
+   * - RV-9
+     - serious
+     - spi_cs_n clears the SPI frame flops asynchronously through the frame clear gate, and no timing check sees a glitch on that tree. In release 1.0 the pad drove 42 um of Metal2 into a buf_2, and the tree ran about 480 um through inverters, hold cells and buf_1 fan-out buffers with 40 to 60% of their capacitance coupled. The router's repair warned that switching neighbours could move the pad's net by 0.81 of the supply, and, counted with it, the spi_cs_n bond-pad net.
+     - Every input pad whose signal reaches a set or reset pin without a register, spi_cs_n and test_mode, drives a fixed, kept buf_16 on the row under the pad, and its short pad net is kept too. The SPI target is placed in a region under its pads, so the tree spans about 150 um. Every net of both trees has a double-spacing rule, given again after each repair. The warning names no core net any more. It still names the spi_cs_n bond-pad net at 0.71 of the supply, a figure that stays with any board driver and with the neighbouring pads moved away, so it stays open in signoff/pending and the integration notes ask the board for a clean, low-impedance driver. The synchronous resets have no set or reset pin; their buffer trees are listed with their coupling.
+     - ``make clear-nets``, ``make check-ndr-spacing``, ``make clear-noise-log`` (fails, open), ``make clear-noise-probe``; run full-06
+   * - RV-10
+     - moderate
+     - The layout had no spare cells, so any change after tapeout would need new base layers.
+     - 65 spare groups (inverters, NAND2, NOR2, mux, AND-OR gates and a scan flop, with tie cells), 975 cells and 1.6% of the cell area, on a lattice over the rows, twice as dense over the banks and the sorter. Gates are dont_touch, flops hang on the clk tree and on no chain. They are counted in the utilization and listed in the integration notes.
+     - ``scripts/cell_growth.py``, ``make utilization``, ``make spare-table``; chain checks of ``make check_floorplan`` and ``make scan-sim``; run full-06
+   * - RV-11
+     - moderate
+     - The kit's full DRC deck had not run to its end on the delivered GDS: its extra rule set was stopped after 110 minutes on an older layout, and the README gave the deck as half an hour.
+     - ``make kit-drc`` runs the deck's tables in eight parallel parts and the extra rule set on its own, on one core as the deck runs it, with each rule's line stamped; the summary fails until the extra rules finish. The tables took 1,449 s on the 1.0.1 GDS and found only the 2,048 allowed markers inside the kit's SRAM cell. The extra rules' outcome is in run full-06.
+     - ``make kit-drc``; run full-06
+   * - RV-12
+     - minor
+     - The final-netlist BIST run reported 14 setup misses as "report-only" without their pins, and nothing failed on them.
+     - Each violation is named with its pins from the SDF and judged: the 14 were on scan inputs (SCD) where a clk flop's scan path enters rx_clk flops or where an spi_sck flop's enters clk, and on the request synchronizer's first stage. Only those kinds are allowed; any other violation fails the run. The bench's clk ran 1 ps slow (a half period rounded to 4.348 ns) and now has its exact period.
+     - ``make bist-final``, ``make bist-final-tchk-bad``
+   * - RV-13
+     - minor
+     - The utilization step read the placed layout (50.8%) while the README quoted the final one (53.1%).
+     - The step reads the final layout, spares included, and gives the placed figure on a second line; CI reads the placed layout by its own target.
+     - ``make utilization``, ``make utilization-placed``, ``make utilization-bad``
 
 
 Surviving mutants

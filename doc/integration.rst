@@ -174,6 +174,16 @@ The output link is centre-aligned, so the receiver samples tx_data on the rising
 tx_clk with no added delay, and tx_clk should be routed with the data. spi_cs_n must also
 keep the clk-period spacing given in :doc:`interface`.
 
+spi_cs_n clears the SPI frame flops asynchronously, so a glitch on it ends a frame in the
+middle of a transfer. Inside the block, the pad drives a buf_16 on the row under it and the
+whole tree to the 23 clear pins is routed at double spacing, with a strong driver on every
+net of the tree. The block cannot hold the bond pad's own net: the router's coupling
+estimate still reads that the spi_cs_n bond-pad net could move by 0.71 of the supply, and
+the figure does not change with the board's driver, with the drive set to zero, or with the
+neighbouring pads moved away (``make clear-noise-probe``). The board should drive spi_cs_n
+from a low-impedance source with clean edges and keep its trace and bond wire away from
+spi_sck, its neighbour on the north edge.
+
 Test mode pins
 --------------
 
@@ -232,6 +242,22 @@ limits. The fill tiles lie on a grid that crosses the box outline, so they are c
 outline, not kept or dropped whole. Where an analog shape comes closer to the outline than
 the kit's fill spacing, the digital fill just outside it must be removed to that spacing
 as well.
+
+Spare cells
+-----------
+
+The layout carries 65 groups of spare cells for metal-only changes, each with three
+sg13g2_inv_1, two sg13g2_nand2_1, two sg13g2_nor2_1, a sg13g2_mux2_1, a sg13g2_a21o_1, a
+sg13g2_a22oi_1, a sg13g2_sdfrbpq_1 and their tie cells (three sg13g2_tielo and one
+sg13g2_tiehi): 975 cells, 11,676 um2. Groups stand about 230 um apart over the rows and
+115 um apart over the bank field and the sorter channels. Every instance is named
+``spare_g<group>_<cell>_<index>``. The gates' inputs are tied low (the NAND2 and AND-OR
+inputs too, so their outputs are constant), their outputs are open, and they are
+dont_touch. The spare flops' clock pins are on the clk tree (a leaf of the tree, balanced
+with their neighbours); D, SCD and SCE are tied low and RESET_B high, Q is open, and they
+are on no scan chain. A change reconnects a spare's inputs from its tie cell to the nets
+that it needs, on metal only. :doc:`spare_cells` lists every spare with its master and place,
+generated from the final layout by ``make spare-table``.
 
 Markers inside the kit's cells
 ------------------------------

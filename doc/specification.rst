@@ -541,6 +541,27 @@ which holds the banks, the cluster engine and the table manager. The release buf
 E0 copies lie in the lower arm, west of the notch. The north strip holds the clock root,
 the SPI target, the registers and the BIST.
 
+The SPI target is placed in a region under its four pads, from the west edge of the spi_sck
+pad to the east edge of the spi_miso pad and 150 um into the core (flow/place.tcl). Its
+frame flops are cleared asynchronously by spi_cs_n through the frame clear gate, because
+spi_sck stops between frames, and no timing check sees a glitch on that net. Every input
+pad whose signal reaches a set or reset pin without a register between, spi_cs_n and
+test_mode, therefore drives a buf_16 on the row under the pad, fixed and kept, with the
+pad's own net kept too, so that no weaker buffer goes ahead of it. Every net from such a
+pad to its clear pins has a routing rule of double spacing, which is given again after
+each repair that may add cells on the tree (flow/async_clears.tcl). The tree from the
+spi_cs_n buffer to the 23 clear pins spans about 150 um.
+
+Spare cells for metal-only changes are added after global placement (flow/spare_cells.tcl):
+65 groups of three inverters, two NAND2, two NOR2, a mux, an a21o, an a22oi and a scan flop
+at the drive strengths that the design uses most, with their inputs on tie cells and their
+outputs open, 975 cells and 11,676 um2 in all, 1.6% of the standard-cell area. They stand on
+a lattice of 230 um over the rows and of 115 um over the placed logic of the banks and the
+sorter, clear of the notch, the macros and their halos. The gates and tie cells are
+dont_touch. The spare flops hang on the clk tree, so that the tree balances them and a
+change finds them clocked, with data, scan input and enable tied low and reset tied high,
+and they are on no scan chain. :doc:`integration` lists every spare and its place.
+
 The macros are placed by flow/floorplan.tcl. The positions are the lower left corners of
 the macros on the die, in um.
 
