@@ -273,11 +273,16 @@ hold as shipped.
      - Markers
      - Where
    * - metal1_pin_Offgrid
-     - 2,048 (``make kit-drc`` on the layout of a894eb7, whose macros stand as in release 1.0)
+     - 2,048 (``make kit-drc`` on the release 1.0.1 layout, run full-06)
      - inside RM_IHPSG13_1P_BLDRV of the kit's 64x64 SRAM (RM_IHPSG13_1P_64x64_c2_bm_bist) as shipped, allowed by name in ``make kit-drc``
    * - Pad.fR
      - 924, six Pad.fR rules (sign-off drc of run full-05); recommended rules, left out of ``make kit-drc``
      - where the kit's bond pad meets its I/O cell, noted and not counted by the sign-off
+
+The kit's extra rule set (run on its own by ``make kit-drc``, 164 minutes on one core)
+found 4 markers of M2.c1 in the seal ring at the die's corner on the release 1.0.1 GDS (run
+full-06). They are open; the seal ring is the kit's generated cell, and the cause was not
+traced.
 
 Hand-off views
 --------------

@@ -141,3 +141,23 @@ flow has a record in ``records/``.
      - 0 (sign-off drc)
      - 0.752 mm2
      - :doc:`records/full-05`
+   * - route-06
+     - fb7bf79 to 3aca367 (flow as then in the tree)
+     - routed, ECO, GDS
+     - +0.592 (flow's ECO report)
+     - 0
+     - +0.244 / +0.103 (func)
+     - 0
+     - 0
+     - -
+     - :doc:`records/full-06`
+   * - full-06
+     - 3aca367
+     - release 1.0.1: make signoff in a clean checkout, then the release run
+     - +0.616
+     - 0
+     - +0.262 / +0.045
+     - 0
+     - 0 (sign-off drc)
+     - 0.769 mm2
+     - :doc:`records/full-06`
