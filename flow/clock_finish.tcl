@@ -242,6 +242,8 @@ utl::info FLW 946 "clk trunk of [llength $trunk] nets over $every_sink sinks at 
 
 global_connect
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # timing repair on the built tree
 estimate_parasitics -placement
 repair_timing_helper

@@ -125,3 +125,19 @@ check-ndr-spacing-bad:
 	@mkdir -p $(CHECKS_BUILD)
 	! $(NDR_SPACING) tests/cases/ndr_close.def > $(CHECKS_BUILD)/ndr_spacing_bad.log
 	grep -q '^FAIL Metal2 .* gap 0.300 um < 0.420 um between clear and neighbour' $(CHECKS_BUILD)/ndr_spacing_bad.log
+
+# the chain tracer must reject a spare flop on a chain, chains that differ by two flops and a chain
+# that ends on a synchronizer's first stage; each case is the tiny netlist with one change
+SCAN_BAD = $(SCAN_BUILD)/bad
+.PHONY: scan-chains-bad
+scan-chains-bad:
+	@mkdir -p $(SCAN_BAD)
+	sed 's/flop_3_2 /spare_g0_sdfrbpq_0 /' tests/cases/scan_tiny.v > $(SCAN_BAD)/spare.v
+	sed -e '/flop_1_1 /d' -e 's/A1(chain_1_1_n)/A1(chain_1_0)/' tests/cases/scan_tiny.v > $(SCAN_BAD)/unbalanced.v
+	sed 's/flop_0_2 /\\u_sync.first_stage /' tests/cases/scan_tiny.v > $(SCAN_BAD)/first_stage.v
+	@for case in spare:'spare flops on a chain' unbalanced:'differ by more than one flop' first_stage:"synchronizer's first stage"; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  if python3 scripts/scan_chains.py $(SCAN_BAD)/$$name.v > $(SCAN_BAD)/$$name.log; then echo "scan chains passed the $$name case"; exit 1; fi; \
+	  grep -q "^FAIL .*$$expected" $(SCAN_BAD)/$$name.log || { echo "the $$name case failed for another reason:"; cat $(SCAN_BAD)/$$name.log; exit 1; }; \
+	  grep "^FAIL" $(SCAN_BAD)/$$name.log; \
+	done

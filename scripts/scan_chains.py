@@ -259,6 +259,15 @@ def main():
         problems.append("a flop is on two chains")
     if missing := scan_flops - set(chained):
         problems.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+    if spares := [flop for flop in chained if flop.split(".")[-1].startswith("spare_")]:
+        problems.append(f"{len(spares)} spare flops on a chain, such as {spares[0]}")
+    lengths = [len(chain["flops"]) for chain in chains]
+    if lengths and max(lengths) - min(lengths) > 1:
+        problems.append(f"chain lengths {lengths} differ by more than one flop")
+    # a synchronizer's first stage at a chain's end would reach the scan output in one flop
+    for chain in chains:
+        if chain["flops"] and "first_stage" in chain["flops"][-1][0]:
+            problems.append(f"chain to {TAIL_PORT}[{chain['tail']}] ends on a synchronizer's first stage, {chain['flops'][-1][0]}")
     heads = sorted(chain["head"] for chain in chains)
     if heads != list(range(CHAINS)):
         problems.append(f"chains start at {HEAD_PORT} bits {heads}")
