@@ -148,19 +148,11 @@ foreach entry $::sram_clock_pins {
     dict lappend sram_pins $inst_name $pin_name
 }
 set buffer_master [$db findMaster sg13g2_buf_4]
-set buffer_delay 0.12
-set sram_lead 0.4
-set hung 0
-dict for {inst_name pin_names} $sram_pins {
-    set inst [$block findInst $inst_name]
-    set arrivals {}
-    foreach partner [partner_registers $inst] {
-        lappend arrivals [pin_arrival $partner CLK]
-    }
-    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $buffer_delay - $sram_lead}]
-    lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
+# SRAM_CLOCK_LEAD overrides the lead for a comparison run
+set sram_lead [expr {[info exists ::env(SRAM_CLOCK_LEAD)] ? $::env(SRAM_CLOCK_LEAD) : 0.4}]
 
-    # cost: one picosecond of arrival weighs as much as three microns of wire
+# cost: one picosecond of arrival weighs as much as so many microns of wire
+proc nearest_tree_net {tree_nets target pin_x pin_y weight} {
     set best ""
     foreach entry $tree_nets {
         lassign $entry net driver
@@ -170,28 +162,143 @@ dict for {inst_name pin_names} $sram_pins {
         set arrival [pin_arrival $driver [expr {[$driver findITerm X] eq "NULL" ? "Y" : "X"}]]
         lassign [$driver getLocation] x y
         set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-        set cost [expr {abs($arrival - $target) * 3000.0 + $distance}]
+        set cost [expr {abs($arrival - $target) * $weight * 1000.0 + $distance}]
         if {$best eq "" || $cost < [lindex $best 0]} {
             set best [list $cost $net $driver $arrival]
         }
     }
-    lassign $best cost net driver arrival
+    return $best
+}
+
+proc mean_arrival {registers} {
+    set arrivals [lmap register $registers {pin_arrival $register CLK}]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc hang_buffer {buffer net driver pin_x pin_y} {
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect $net
+    lassign [$driver getLocation] x y
+    $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
+    $buffer setPlacementStatus PLACED
+}
+
+# first pick from a nominal stage delay
+set stage_delay 0.12
+set hung 0
+set srams {}
+dict for {inst_name pin_names} $sram_pins {
+    set inst [$block findInst $inst_name]
+    set partners [partner_registers $inst]
+    set partner_mean [mean_arrival $partners]
+    lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
+    lassign [nearest_tree_net $tree_nets [expr {$partner_mean - $stage_delay - $sram_lead}] $pin_x $pin_y 3.0] cost net driver arrival
 
     set buffer [odb::dbInst_create $block $buffer_master clock_sram_$hung]
     set sram_net [odb::dbNet_create $block clock_sram_net_$hung]
     $sram_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $sram_net
     foreach pin_name $pin_names {
         [$inst findITerm $pin_name] connect $sram_net
     }
-    lassign [$driver getLocation] x y
-    $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
-    $buffer setPlacementStatus PLACED
+    hang_buffer $buffer $net $driver $pin_x $pin_y
+    lappend srams [list $inst $pin_names $partners $buffer $pin_x $pin_y]
     utl::info FLW 944 [format "%s on %s at %.3f ns, %d partner registers at %.3f ns on average" \
-        $inst_name [$net getName] $arrival [llength $arrivals] [expr {$target + $buffer_delay + $sram_lead}]]
+        $inst_name [$net getName] $arrival [llength $partners] $partner_mean]
     incr hung
 }
+
+# The buffer's stage came out 0.2 to 0.6 ns slower than the nominal 0.12 ns, with its wire to the
+# SRAM pins and the load it puts on the tree net, which left some SRAMs clocked after their
+# partners. So each SRAM tries the tree nets nearest to its target in turn, and keeps the one
+# whose estimated lead comes closest.
+proc sram_lead_now {inst pin_names partners} {
+    estimate_parasitics -placement
+    set sram_arrival [tcl::mathfunc::max {*}[lmap pin_name $pin_names {pin_arrival $inst $pin_name}]]
+    return [expr {[mean_arrival $partners] - $sram_arrival}]
+}
+
+# A lead more than 40 ps past the aim counts as a miss, because the routed SRAM pins may stand
+# no more than 500 ps from the mean of their registers.
+proc lead_miss {lead aim} {
+    return [expr {abs($lead - $aim) + ($lead > $aim + 0.04 ? 1.0 : 0.0)}]
+}
+
+proc tree_net_candidates {tree_nets target pin_x pin_y count} {
+    set ranked {}
+    foreach entry $tree_nets {
+        lassign $entry net driver
+        if {[llength [net_loads $net]] >= 8} {
+            continue
+        }
+        set arrival [pin_arrival $driver [expr {[$driver findITerm X] eq "NULL" ? "Y" : "X"}]]
+        lassign [$driver getLocation] x y
+        set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        lappend ranked [list [expr {abs($arrival - $target) * 3000.0 + $distance}] $net $driver]
+    }
+    return [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]]
+}
+
+# a second pass for those whose net later took another SRAM
+for {set pass 1} {$pass <= 2} {incr pass} {
+    foreach entry $srams {
+        lassign $entry inst pin_names partners buffer pin_x pin_y
+        set lead [sram_lead_now $inst $pin_names $partners]
+        if {$pass > 1 && [lead_miss $lead $sram_lead] <= 0.04} {
+            continue
+        }
+        set stage [expr {[tcl::mathfunc::max {*}[lmap pin_name $pin_names {pin_arrival $inst $pin_name}]] - [pin_arrival $buffer A]}]
+        set best [list [lead_miss $lead $sram_lead] [[$buffer findITerm A] getNet] "" $lead]
+        set target [expr {[mean_arrival $partners] - $sram_lead - $stage}]
+        foreach candidate [tree_net_candidates $tree_nets $target $pin_x $pin_y 8] {
+            lassign $candidate cost net driver
+            hang_buffer $buffer $net $driver $pin_x $pin_y
+            set lead [sram_lead_now $inst $pin_names $partners]
+            if {[lead_miss $lead $sram_lead] < [lindex $best 0]} {
+                set best [list [lead_miss $lead $sram_lead] $net $driver $lead]
+            }
+        }
+        lassign $best miss net driver lead
+        if {$driver eq ""} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+        }
+        hang_buffer $buffer $net $driver $pin_x $pin_y
+        utl::info FLW 938 [format "pass %d: %s on %s, %.3f ns ahead of its partners" $pass [$inst getName] [$net getName] $lead]
+    }
+}
+
+# each spare flop on the nearest rising leaf net with room for one more load
+set hung_spares 0
+foreach entry $::spare_clock_pins {
+    set inst [$block findInst [lindex $entry 0]]
+    lassign [$inst getLocation] spare_x spare_y
+    set best ""
+    foreach tree_entry $tree_nets {
+        set net [lindex $tree_entry 0]
+        set loads [net_loads $net]
+        if {[llength $loads] >= 8 || [clock_onward [lindex $loads 0]] ne "NULL"} {
+            continue
+        }
+        lassign [[lindex $loads 0] getAvgXY] found x y
+        set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 939 "no leaf net for [$inst getName]"
+    }
+    [$inst findITerm CLK] connect [lindex $best 1]
+    incr hung_spares
+}
+utl::info FLW 949 "$hung_spares spare flops hung on leaf nets of the clk tree"
 
 # a clock with few registers gets no tree of its own, so its source net is buffered by hand
 set clock_sources [list [pad_net rx_clk p2c] [pad_net spi_sck p2c]]

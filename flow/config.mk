@@ -54,6 +54,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # against 12 levels and 1.9 to 2.6 ns when the tree builder spaces its own repeaters.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
+# The tree's cells are named, inverters among them. Left to choose, the tree builder has kept to
+# buffers alone since the SPI target was placed under its pads (CTS-0934), and every clk sink came
+# 0.3 to 0.4 ns later, which cost hold cells through the derates on the branches apart.
+export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
+                      sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_finish.tcl
 # Port delays follow the built tree, so repair waits until the mode's constraints are read again in the hook.

@@ -141,3 +141,18 @@ scan-chains-bad:
 	  grep -q "^FAIL .*$$expected" $(SCAN_BAD)/$$name.log || { echo "the $$name case failed for another reason:"; cat $(SCAN_BAD)/$$name.log; exit 1; }; \
 	  grep "^FAIL" $(SCAN_BAD)/$$name.log; \
 	done
+
+# setup and hold on the SRAM read and write paths, and each SRAM's worst hold path with its clock
+# arrivals, on the final layout with the sign-off run's parasitics, one corner a session
+.PHONY: sram-paths
+sram-paths:
+	@mkdir -p $(CHECKS_BUILD)/sram_paths
+	@for corner in slow fast; do \
+	  spef=$$(ls $(SIGNOFF_SPEF_DIR)/$$corner*.spef 2>/dev/null | head -1); \
+	  test -n "$$spef" || { echo "FAIL no $$corner parasitics in $(SIGNOFF_SPEF_DIR)"; exit 1; }; \
+	  libs="$(SLOW_LIBS)"; test $$corner = fast && libs="$(FAST_LIBS)"; \
+	  CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_DB=$(FINAL_DIR)/$(DESIGN).odb CHECK_SDC=constraints/func.sdc \
+	  CHECK_SPEF=$$spef $(OPENROAD_EXE) -exit -no_init -threads 2 scripts/sram_paths.tcl > $(CHECKS_BUILD)/sram_paths/$$corner.log 2>&1 \
+	    || { grep -E 'FAIL|Error' $(CHECKS_BUILD)/sram_paths/$$corner.log; exit 1; }; \
+	  grep -E '^SRAM' $(CHECKS_BUILD)/sram_paths/$$corner.log; \
+	done
