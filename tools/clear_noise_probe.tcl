@@ -10,6 +10,8 @@
 #   neighbours  the spi_sck and spi_mosi pads and bond pads moved 600 um away
 #   no_bond     the bond pad taken off the spi_cs_n net (not a design: it shows where the figure comes from)
 #   constant    spi_cs_n held at 1 by case analysis
+#   couplings   the layout as it is, with the bond-pad net's coupling to each aggressor net as the
+#               repair reads it from the extraction
 # The database is never written.
 #
 # Environment: FLOW_SLOW_LIBS, FLOW_FAST_LIBS, FLOW_DB, FLOW_SDC, PLATFORM_DIR, PROBE.
@@ -55,6 +57,7 @@ switch $probe {
     constant {
         set_case_analysis 1 [get_ports spi_cs_n]
     }
+    couplings {}
     default {
         utl::error FLW 975 "unknown probe $probe"
     }
@@ -64,7 +67,20 @@ switch $probe {
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
 set spef [file join $::env(FLOW_REPORTS) probe_$probe.spef]
 write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+# the couplings probe keeps the coupling capacitances that the file lists, which the repair
+# otherwise reads as grounded
+set keep [expr {$probe eq "couplings" ? "-keep_capacitive_coupling" : ""}]
+read_spef -corner slow {*}$keep $spef
+read_spef -corner fast {*}$keep $spef
 puts "PROBE $probe"
+if {$probe eq "couplings"} {
+    set bond_net [[[$block findInst IO_BOND_u_pad_spi_cs_n.u_cell] findITerm pad] getNet]
+    set core_net [[[$block findInst u_pad_spi_cs_n.u_cell] findITerm p2c] getNet]
+    foreach net [list $bond_net $core_net] {
+        foreach corner {slow fast} {
+            puts "COUPLINGS [$net getName] $corner"
+            report_net_couplings -corner $corner -digits 3 [$net getName]
+        }
+    }
+}
 repair_design -cap_margin 10 -slew_margin 10

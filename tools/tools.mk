@@ -92,7 +92,7 @@ clear-nets-bad:
 	grep -q '^FAIL .* has no async_clear_2s rule' $(FLOW_BUILD)/clear_nets_bad.rpt
 
 # what the coupling warning follows: one session per probe on the final database (tools/clear_noise_probe.tcl)
-CLEAR_NOISE_PROBES = none driver drive0 load neighbours no_bond constant
+CLEAR_NOISE_PROBES = none driver drive0 load neighbours no_bond constant couplings
 clear-noise-probe:
 	@mkdir -p $(FLOW_BUILD)/clear_noise_probe
 	@for probe in $(CLEAR_NOISE_PROBES); do \
@@ -104,3 +104,16 @@ clear-noise-probe:
 	  grep -q '^PROBE '$$probe $(FLOW_BUILD)/clear_noise_probe/$$probe.log || { echo "$$probe: FAIL, the repair did not run"; exit 1; }; \
 	  echo "$$probe: $${line:-no warning}"; \
 	done
+
+# the nets that the functional ECO's first repair finds into or over the SRAMs (RSZ-9972), on the
+# routed database that the ECO starts from, and what the repair changes on each (tools/sharp_edges_probe.tcl)
+SHARP_EDGES_DIR = $(FLOW_BUILD)/sharp_edges
+.PHONY: sharp-edges-probe
+sharp-edges-probe: $(ROUTED_DEF)
+	@mkdir -p $(SHARP_EDGES_DIR)
+	@FLOW_SLOW_LIBS="$(SLOW_LIBS)" FLOW_FAST_LIBS="$(FAST_LIBS)" FLOW_DB=$(ROUTED_ODB) FLOW_SDC=$(abspath constraints/func.sdc) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FLOW_REPORTS=$(SHARP_EDGES_DIR) \
+	  $(OPENROAD_EXE) -exit -no_init -threads 4 tools/sharp_edges_probe.tcl > $(SHARP_EDGES_DIR)/probe.log 2>&1 \
+	  || { echo "FAIL sharp-edges-probe, see $(SHARP_EDGES_DIR)/probe.log"; exit 1; }
+	@grep -q '^CHANGES ' $(SHARP_EDGES_DIR)/probe.log || { echo "FAIL sharp-edges-probe printed no table"; exit 1; }
+	@grep -E 'RSZ-9972|^CHANGE|^SRAM (before|after) [0-9]' $(SHARP_EDGES_DIR)/probe.log | cut -c1-220
