@@ -126,6 +126,19 @@ check-ndr-spacing-bad:
 	! $(NDR_SPACING) tests/cases/ndr_close.def > $(CHECKS_BUILD)/ndr_spacing_bad.log
 	grep -q '^FAIL Metal2 .* gap 0.300 um < 0.420 um between clear and neighbour' $(CHECKS_BUILD)/ndr_spacing_bad.log
 
+# output pad edge rates and delays at the board load, from the kit's I/O Liberty of each corner
+PAD_EDGE_RATES = python3 scripts/pad_edge_rates.py --rtl rtl --load 10.0 --slew 0.2
+.PHONY: pad-edge-table pad-edge-table-bad
+pad-edge-table:
+	$(PAD_EDGE_RATES) -o doc/output_pads.rst
+
+# a slow Liberty cut short inside a table, and one that is absent, must fail
+pad-edge-table-bad:
+	@mkdir -p $(CHECKS_BUILD) && rm -f $(CHECKS_BUILD)/output_pads_bad.rst
+	$(call expect_failure,$(PAD_EDGE_RATES) --slow tests/cases/pad_lib_truncated.lib -o $(CHECKS_BUILD)/output_pads_bad.rst,^FAIL tests/cases/pad_lib_truncated.lib: file ends inside values)
+	$(call expect_failure,$(PAD_EDGE_RATES) --slow tests/cases/pad_lib_absent.lib -o $(CHECKS_BUILD)/output_pads_bad.rst,^FAIL tests/cases/pad_lib_absent.lib: missing)
+	test ! -e $(CHECKS_BUILD)/output_pads_bad.rst
+
 # the chain tracer must reject a spare flop on a chain, chains that differ by two flops and a chain
 # that ends on a synchronizer's first stage; each case is the tiny netlist with one change
 SCAN_BAD = $(SCAN_BUILD)/bad
