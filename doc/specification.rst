@@ -405,20 +405,36 @@ Clock tree
 The clk tree is built after placement with leaf clusters of at most eight sinks within
 60 um, the cells' fanout limit. No buffer distance is set. At 100 um the tree grew to 44
 levels and 3.3 to 4.0 ns of latency, against 12 levels and 1.9 to 2.6 ns when the tree
-builder spaces its own repeaters.
+builder spaces its own repeaters. The tree's cells are named, buffers and inverters of every
+size (``CTS_BUF_LIST``). Left to choose, the tree builder kept to buffers alone once the SPI
+target was placed under its pads, and every clk sink came 0.3 to 0.4 ns later, which cost
+hold cells through the derates on the branches that launch and capture do not share
+(:doc:`../runs/records/route-07`).
+
+The spare flops come off the clk net before the tree is built, because their lattice
+reaches the empty corners of the core, and each is hung on the nearest rising leaf net
+with room for one more load once the tree stands.
 
 The clock pins of the SRAMs are taken off the clk net before the tree is built, because
 the tree builder would put them on a separate tree, clocked well before the registers that
 talk to them. After the tree, the clock pins of each SRAM get a buffer for that SRAM alone
 (sg13g2_buf_4), hung on a rising net of the ungated clk tree that drives fewer than eight
-loads. The net is chosen so that the SRAM clocks 0.4 ns ahead of the mean arrival of its
-partner registers, which are the registers that launch into it or capture from it within
-four cells. In that choice 1 ps of arrival weighs as much as 3 um of wire. The lead is most
-of the hold time of the SRAM itself, about 0.3 ns at the fast corner and 0.5 to 0.9 ns at the
-slow one, and keeps the routed SRAM clock pins within 500 ps of the mean of their group,
-which a lead of 0.5 ns broke by up to 64 ps. Hung at the partners' mean, the repair after the tree put 562 hold cells on the
-SRAM inputs, and the read paths were the worst setup paths. The lead takes that hold time
-out of the inputs and gives it to the read paths as setup margin.
+loads, so that the SRAM clocks 0.4 ns ahead of the mean arrival of its partner registers,
+which are the registers that launch into it or capture from it within four cells. The
+buffer's stage, with its wire to the SRAM pins and the load that it adds to the tree net,
+takes 0.17 to 0.30 ns, so a net chosen from a nominal stage delay missed the lead by up to
+0.6 ns. Each SRAM therefore tries the eight tree nets nearest to its target in turn (1 ps of
+arrival weighing as much as 3 um of wire), measures its lead on estimated wires, and keeps
+the net that comes closest. A lead over 0.44 ns counts as a miss, because the routed SRAM
+clock pins must stay within 500 ps of the mean of their group, which a lead of 0.5 ns broke
+by up to 64 ps in run full-04. A second pass redoes each SRAM whose net later took another.
+
+The lead is most of the hold time of the SRAM itself, about 0.3 ns at the fast corner and
+0.5 to 0.9 ns at the slow one. An SRAM clocked ahead of the registers that write it leaves
+their data that much longer to stay, and the read paths, the worst setup paths without the
+lead, gain it as setup margin. Against the same flow with no lead, the lead saves 285 hold
+cells on the SRAM inputs (306 against 591) and gives the read paths 0.28 ns more setup slack
+at the slow corner (+0.867 against +0.588 ns, runs route-10 and route-11).
 
 The rx_clk and spi_sck sources and the outputs of the test clock muxes have too few
 registers for a tree, so each of them that drives registers directly gets a root buffer
@@ -558,9 +574,9 @@ at the drive strengths that the design uses most, with their inputs on tie cells
 outputs open, 975 cells and 11,676 um2 in all, 1.6% of the standard-cell area. They stand on
 a lattice of 230 um over the rows and of 115 um over the placed logic of the banks and the
 sorter, clear of the notch, the macros and their halos. The gates and tie cells are
-dont_touch. The spare flops hang on the clk tree, so that the tree balances them and a
-change finds them clocked, with data, scan input and enable tied low and reset tied high,
-and they are on no scan chain. :doc:`integration` lists every spare and its place.
+dont_touch. The spare flops hang on the nearest leaf net of the clk tree, so that a change
+finds them clocked, with data, scan input and enable tied low and reset tied high, and they
+are on no scan chain. :doc:`integration` lists every spare and its place.
 
 The macros are placed by flow/floorplan.tcl. The positions are the lower left corners of
 the macros on the die, in um.
@@ -797,7 +813,13 @@ Test
 ----
 
 Every flop is swapped for its scan twin (sg13g2_sdfrbpq) at the floorplan stage. Four scan
-chains, balanced to within one flop, are stitched by location after global placement.
+chains, balanced to within one flop, are stitched by location after global placement, and
+stitched again once the clock tree is built (flow/scan_reorder.tcl). The second time each
+chain keeps its band of rows, finishes the leaf group of the tree that it is in, and then
+takes the flop that costs least in wire and in later capture clock, 1 ps of later clock
+weighing as much as 3 um of wire. A shift hop from an early-clocked flop into a later one
+needs hold cells, and before the second stitch such hops put 256 hold cells on scan data
+(run full-06).
 Chain n starts at the rx_data[n] pad and ends on the register that drives the tx_data[n]
 pad, so no scan-out mux lies on the output path. The falling-edge flops (the SPI read
 shift register) stand at the heads of the chains. Clock gates are sg13g2_slgcp_1 with their

@@ -161,3 +161,63 @@ flow has a record in ``records/``.
      - 0 (sign-off drc)
      - 0.769 mm2
      - :doc:`records/full-06`
+   * - route-07
+     - 0fa68cf with the chain order of 89bc31d
+     - routed, ECO
+     - +0.747 before the ECO
+     - 0
+     - 750 hold cells, 61 on scan data
+     - 0 edges short of tracks
+     - 0
+     - -
+     - :doc:`records/route-07`
+   * - route-08
+     - route-07 with spare flops off the tree and SRAMs hung by trial
+     - routed, ECO
+     - +0.801 before the ECO
+     - 0
+     - 653 hold cells
+     - not kept
+     - not kept (the build folder was reused)
+     - -
+     - :doc:`records/route-07`
+   * - route-09
+     - route-08 with no SRAM lead
+     - routed, ECO
+     - +0.519 before the ECO
+     - 0
+     - 839 hold cells
+     - 0 edges short of tracks
+     - 0
+     - -
+     - :doc:`records/route-07`
+   * - cts-01 to cts-04
+     - full-06 flow with one change each
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`records/route-07`
+   * - route-10
+     - route-08 with the tree's cells named
+     - routed, ECO
+     - +0.736 before the ECO
+     - 0
+     - 451 hold cells, 32 on scan data
+     - 0 edges short of tracks
+     - 0
+     - -
+     - :doc:`records/route-07`
+   * - route-11
+     - route-10 with no SRAM lead
+     - routed, ECO
+     - +0.597 before the ECO
+     - 0
+     - 811 hold cells
+     - 0 edges short of tracks
+     - 0
+     - -
+     - :doc:`records/route-07`

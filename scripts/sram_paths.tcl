@@ -57,3 +57,15 @@ foreach macro $macros {
     puts [format "SRAM hold %-28s launch clock %.3f, capture clock %.3f (%.3f ahead), data %.3f, hold time %.3f, slack %.3f" \
         [get_full_name $macro] $launch $capture [expr {$launch - $capture}] [expr {$arrival - $launch}] $hold $slack]
 }
+
+# the slowest edges at the SRAM inputs
+set slews {}
+foreach pin $inputs {
+    set slew [get_property $pin slew_max]
+    if {$slew ne ""} {
+        lappend slews [list $slew [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]]
+    }
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $slews] 0 5] {
+    puts [format "SRAM input slew %.3f %s (net %s)" {*}$entry]
+}
