@@ -155,6 +155,28 @@ scan-chains-bad:
 	  grep "^FAIL" $(SCAN_BAD)/$$name.log; \
 	done
 
+# the kit's extra rule set on the four die corners of the final layout, with the seal ring, the pad
+# corner cell and the fill in each 340 um window; one core per corner, all four at once
+SEAL_CORNER_DIR = $(CHECKS_BUILD)/seal_corner
+SEAL_CORNER_DRC = python3 scripts/seal_corner_drc.py --top $(DESIGN) --deck $(KIT_DRC_DECKS)/rule_decks/sg13g2_maximal.drc
+.PHONY: seal-corner-drc seal-corner-drc-bad
+seal-corner-drc: $(FINAL_GDS)
+	rm -rf $(SEAL_CORNER_DIR) && mkdir -p $(SEAL_CORNER_DIR)
+	$(SEAL_CORNER_DRC) --out $(SEAL_CORNER_DIR) $(FINAL_GDS) -- $(KIT_DRC_SWITCHES) > $(SEAL_CORNER_DIR)/summary.log 2>&1; \
+	  status=$$?; cat $(SEAL_CORNER_DIR)/summary.log; exit $$status
+
+# the kit's seal ring at the die size from the seal step, with a via flush with a Metal2 line end
+# in the lower-left window, must fail on M2.c1
+seal-corner-drc-bad:
+	rm -rf $(SEAL_CORNER_DIR)_bad && mkdir -p $(SEAL_CORNER_DIR)_bad
+	$(KLAYOUT_KIT) -rd input=tests/cases/seal_corner_close_via.txt -rd output=$(SEAL_CORNER_DIR)_bad/sealed.gds \
+	  -rd top=$(DESIGN) -rd def_file=tests/cases/seal_corner_die.def -rd stage=seal -r flow/seal_and_fill.py \
+	  > $(SEAL_CORNER_DIR)_bad/seal.log 2>&1
+	! $(SEAL_CORNER_DRC) --out $(SEAL_CORNER_DIR)_bad $(SEAL_CORNER_DIR)_bad/sealed.gds -- $(KIT_DRC_SWITCHES) \
+	  > $(SEAL_CORNER_DIR)_bad/summary.log 2>&1
+	grep '^FAIL lower_left M2.c1: 1 markers, first at (70.035, 46.810)' $(SEAL_CORNER_DIR)_bad/summary.log
+	grep '^seal corner drc: FAIL' $(SEAL_CORNER_DIR)_bad/summary.log
+
 # setup and hold on the SRAM read and write paths, and each SRAM's worst hold path with its clock
 # arrivals, on the final layout with the sign-off run's parasitics, one corner a session
 .PHONY: sram-paths
@@ -169,3 +191,43 @@ sram-paths:
 	    || { grep -E 'FAIL|Error' $(CHECKS_BUILD)/sram_paths/$$corner.log; exit 1; }; \
 	  grep -E '^SRAM' $(CHECKS_BUILD)/sram_paths/$$corner.log; \
 	done
+
+# The extra rule set in deep mode keeps M2.c1 markers inside the kit's 2P SRAM cell (in
+# RM_IHPSG13_2P_ROWDEC7), where the same deck in flat mode finds none. Both modes run here on
+# the final GDS cut down to the layers that the rule reads (Metal2, Via1, the SRAM marker and
+# EdgeSeal), one core each; the check fails unless flat mode ends with no M2.c1 marker.
+KIT_DRC_MODES_DIR = $(KIT_DRC_DIR)/m2_modes
+KIT_DRC_MODES_INPUT ?= $(FINAL_GDS)
+KIT_DRC_MODES_LAYERS = 10/0 19/0 25/0 39/0
+.PHONY: kit-drc-m2-modes kit-drc-m2-modes-bad kit-drc-summary-cell
+kit-drc-m2-modes:
+	rm -rf $(KIT_DRC_MODES_DIR) && mkdir -p $(KIT_DRC_MODES_DIR)
+	python3 scripts/gds_layers.py $(KIT_DRC_MODES_INPUT) $(KIT_DRC_MODES_DIR)/layers.gds --keep $(KIT_DRC_MODES_LAYERS)
+	for mode in deep flat; do \
+	  klayout -b -r $(KIT_DRC_DECKS)/rule_decks/sg13g2_maximal.drc -rd threads=1 -rd run_mode=$$mode $(KIT_DRC_SWITCHES) \
+	    -rd input=$(abspath $(KIT_DRC_MODES_DIR))/layers.gds -rd report=$(abspath $(KIT_DRC_MODES_DIR))/$$mode.lyrdb \
+	    -rd log=$(abspath $(KIT_DRC_MODES_DIR))/$$mode.log > $(KIT_DRC_MODES_DIR)/$$mode.out 2>&1 & \
+	done; wait
+	@for mode in deep flat; do \
+	  grep -q 'completed in' $(KIT_DRC_MODES_DIR)/$$mode.out || { echo "FAIL the $$mode run did not finish"; exit 1; }; \
+	  line=$$(grep -h '^Rule M2.c1:' $(KIT_DRC_MODES_DIR)/$$mode.out); \
+	  test -n "$$line" || { echo "FAIL the $$mode run printed no M2.c1 line"; exit 1; }; \
+	  echo "$$mode: $$line, $$(grep -ho 'completed in [0-9.]* seconds' $(KIT_DRC_MODES_DIR)/$$mode.out)"; \
+	done
+	@grep -q '^Rule M2.c1: 0 error' $(KIT_DRC_MODES_DIR)/flat.out || { echo "FAIL M2.c1 markers in flat mode"; exit 1; }
+	@echo "pass M2.c1 clean in flat mode on the final layout's Metal2, Via1, SRAM and EdgeSeal layers"
+
+# a Via1 flush with a Metal2 line end must fail in both modes
+kit-drc-m2-modes-bad:
+	@mkdir -p $(KIT_DRC_DIR)
+	! $(MAKE) --no-print-directory kit-drc-m2-modes KIT_DRC_MODES_INPUT=tests/cases/seal_corner_close_via.txt \
+	  KIT_DRC_MODES_DIR=$(KIT_DRC_DIR)/m2_modes_bad KIT_DRC_MODES_LAYERS="10/0 19/0" > $(KIT_DRC_DIR)/m2_modes_bad.log 2>&1
+	grep '^flat: Rule M2.c1: 1 error' $(KIT_DRC_DIR)/m2_modes_bad.log
+	grep '^FAIL M2.c1 markers in flat mode' $(KIT_DRC_DIR)/m2_modes_bad.log
+
+# a deep-mode marker kept in a kit cell must be placed on the die through its cell's reference
+# and counted to the SRAM under it, not read in the cell's own coordinates
+kit-drc-summary-cell:
+	! python3 scripts/drc_summary.py tests/cases/kit_drc_cell tests/cases/kit_drc_cell/die.txt > $(CHECKS_BUILD)/kit_drc_cell.log
+	grep '^FAIL *M2.c1 *1 in RM_IHPSG13_2P_512x32_c2_bm_bist *first at (762.25, 1885.37) in RM_IHPSG13_2P_ROWDEC7' \
+	  $(CHECKS_BUILD)/kit_drc_cell.log

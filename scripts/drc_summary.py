@@ -111,6 +111,43 @@ def deepest_cell(point):
     return deepest
 
 
+# A deep-mode run keeps a marker in the cell where it was found, in that cell's coordinates,
+# and lists each cell variant with a reference to a parent, often the top itself. Such a
+# marker is carried up to the die through the first reference at each level, and then
+# belongs to the macro or pad under it, like any other.
+def cell_references(root, report):
+    references = {}
+    cells = root.find("cells")
+    for cell in cells if cells is not None else []:
+        name = cell.findtext("name") or ""
+        variant = cell.findtext("variant") or ""
+        refs = [(ref.findtext("parent") or "", ref.findtext("trans") or "") for ref in cell.findall("references/ref")]
+        references[(name, variant)] = refs
+        references.setdefault((name, None), refs)
+    return references
+
+
+def to_die(point, cell, references, top_name, report):
+    name, _, variant = cell.partition(":")
+    path = [name]
+    key = (name, variant) if (name, variant) in references else (name, None)
+    while name != top_name:
+        refs = references.get(key)
+        if not refs:
+            sys.exit("FAIL %s: no reference from cell %s towards %s" % (report, cell, top_name))
+        parent, trans = refs[0]
+        try:
+            point = kdb.DCplxTrans.from_s(trans) * point
+        except RuntimeError:
+            sys.exit("FAIL %s: unread placement %r of %s" % (report, trans, name))
+        name, _, variant = parent.partition(":")
+        key = (name, variant) if (name, variant) in references else (name, None)
+        path.append(name)
+        if len(path) > 64:
+            sys.exit("FAIL %s: no way from cell %s to %s" % (report, cell, top_name))
+    return point, path
+
+
 counts = collections.Counter()
 where = {}
 for report in reports:
@@ -121,6 +158,8 @@ for report in reports:
     items = root.find("items")
     if items is None:
         sys.exit("FAIL %s has no items section" % report)
+    references = cell_references(root, report)
+    top_name = root.findtext("top-cell") or top.name
     for item in items.findall("item"):
         rule = (item.findtext("category") or "?").strip("'")
         value = item.findtext("values/value") or ""
@@ -128,10 +167,15 @@ for report in reports:
         if len(numbers) < 2:
             sys.exit("FAIL %s: unread marker of %s: %s" % (report, rule, value[:80]))
         point = kdb.DPoint(float(numbers[0]), float(numbers[1]))
+        cell = item.findtext("cell") or top_name
+        deepest = None
+        if cell.partition(":")[0] != top_name:
+            point, path = to_die(point, cell, references, top_name, report)
+            deepest = path[0]
         master = holder(point)
         counts[(rule, master)] += 1
         if (rule, master) not in where:
-            where[(rule, master)] = (point, deepest_cell(point))
+            where[(rule, master)] = (point, deepest or deepest_cell(point))
 
 allowed = set(arguments.allow)
 failed = 0
