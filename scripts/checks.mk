@@ -231,3 +231,15 @@ kit-drc-summary-cell:
 	! python3 scripts/drc_summary.py tests/cases/kit_drc_cell tests/cases/kit_drc_cell/die.txt > $(CHECKS_BUILD)/kit_drc_cell.log
 	grep '^FAIL *M2.c1 *1 in RM_IHPSG13_2P_512x32_c2_bm_bist *first at (762.25, 1885.37) in RM_IHPSG13_2P_ROWDEC7' \
 	  $(CHECKS_BUILD)/kit_drc_cell.log
+
+# the kit's seal ring alone, at the die size from the seal step, through the same corner check
+.PHONY: seal-ring-drc
+seal-ring-drc:
+	rm -rf $(SEAL_CORNER_DIR)_ring && mkdir -p $(SEAL_CORNER_DIR)_ring
+	printf 'HEADER 600\nBGNLIB\nLIBNAME LIB\nUNITS 0.001 1e-09\nBGNSTR\nSTRNAME $(DESIGN)\nENDSTR\nENDLIB\n' \
+	  > $(SEAL_CORNER_DIR)_ring/empty.txt
+	$(KLAYOUT_KIT) -rd input=$(SEAL_CORNER_DIR)_ring/empty.txt -rd output=$(SEAL_CORNER_DIR)_ring/sealed.gds \
+	  -rd top=$(DESIGN) -rd def_file=tests/cases/seal_corner_die.def -rd stage=seal -r flow/seal_and_fill.py \
+	  > $(SEAL_CORNER_DIR)_ring/seal.log 2>&1
+	$(SEAL_CORNER_DRC) --out $(SEAL_CORNER_DIR)_ring $(SEAL_CORNER_DIR)_ring/sealed.gds -- $(KIT_DRC_SWITCHES) \
+	  > $(SEAL_CORNER_DIR)_ring/summary.log 2>&1; status=$$?; cat $(SEAL_CORNER_DIR)_ring/summary.log; exit $$status

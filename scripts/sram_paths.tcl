@@ -69,3 +69,29 @@ foreach pin $inputs {
 foreach entry [lrange [lsort -real -decreasing -index 0 $slews] 0 5] {
     puts [format "SRAM input slew %.3f %s (net %s)" {*}$entry]
 }
+
+# named nets (SRAM_NETS), each with its worst edge at an SRAM pin
+if {[info exists ::env(SRAM_NETS)]} {
+    foreach name $::env(SRAM_NETS) {
+        set net [get_nets -quiet $name]
+        if {$net eq ""} {
+            puts "FAIL no net $name"
+            exit 1
+        }
+        set worst ""
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            if {[lsearch -exact $inputs $pin] < 0} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {$worst eq "" || $slew > [lindex $worst 0]} {
+                set worst [list $slew [get_full_name $pin]]
+            }
+        }
+        if {$worst eq ""} {
+            puts "SRAM net $name reaches no SRAM pin"
+        } else {
+            puts [format "SRAM net %s: %.3f ns at %s" $name {*}$worst]
+        }
+    }
+}
