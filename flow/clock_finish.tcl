@@ -274,32 +274,6 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
 }
 
-# each spare flop on the nearest rising leaf net with room for one more load
-set hung_spares 0
-foreach entry $::spare_clock_pins {
-    set inst [$block findInst [lindex $entry 0]]
-    lassign [$inst getLocation] spare_x spare_y
-    set best ""
-    foreach tree_entry $tree_nets {
-        set net [lindex $tree_entry 0]
-        set loads [net_loads $net]
-        if {[llength $loads] >= 8 || [clock_onward [lindex $loads 0]] ne "NULL"} {
-            continue
-        }
-        lassign [[lindex $loads 0] getAvgXY] found x y
-        set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $net]
-        }
-    }
-    if {$best eq ""} {
-        utl::error FLW 939 "no leaf net for [$inst getName]"
-    }
-    [$inst findITerm CLK] connect [lindex $best 1]
-    incr hung_spares
-}
-utl::info FLW 949 "$hung_spares spare flops hung on leaf nets of the clk tree"
-
 # a clock with few registers gets no tree of its own, so its source net is buffered by hand
 set clock_sources [list [pad_net rx_clk p2c] [pad_net spi_sck p2c]]
 foreach inst [$block getInsts] {

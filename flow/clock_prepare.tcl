@@ -16,19 +16,3 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 940 "[llength $::sram_clock_pins] SRAM clock pins taken off the clock net"
-
-# The spare flops stand on a lattice over the whole core, empty corners included, and the tree
-# builder balanced every sink against their far branches (0.4 ns more latency). They come off the
-# net here and are hung on the nearest leaf of the built tree.
-set ::spare_clock_pins {}
-foreach inst [$block getInsts] {
-    if {![string match spare_* [$inst getName]] || ![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set iterm [$inst findITerm CLK]
-    if {[$iterm getNet] ne "NULL"} {
-        lappend ::spare_clock_pins [list [$inst getName] [[$iterm getNet] getName]]
-        $iterm disconnect
-    }
-}
-utl::info FLW 947 "[llength $::spare_clock_pins] spare flop clock pins taken off the clock net"

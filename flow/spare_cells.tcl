@@ -3,11 +3,10 @@
 # placed logic of the cluster banks and the time sorter. Each group holds inverters, NAND2, NOR2,
 # a mux, two AND-OR gates and a scan flop, with their inputs on tie cells and their outputs open.
 # The gates and tie cells are dont_touch. The flop is not, because the clock tree builder must
-# connect its clock pin (ODB-0370). It hangs on the clk net, so that an ECO finds it clocked: a tied
-# clock pin would leave an unclocked register for the timing checks. The tree is built without
-# the spare flops, which would stretch it to the empty corners of the lattice, and each is then
-# hung on the nearest leaf net (flow/clock_prepare.tcl, flow/clock_finish.tcl). Its data and scan
-# inputs are tied low and its reset high, so it holds 0 and is not on a scan chain.
+# connect its clock pin (ODB-0370). It hangs on the clk net, so that the tree balances it with its
+# neighbours and an ECO finds it clocked: a tied clock pin would leave an unclocked register for
+# the timing checks, and a clock that a metal-only change brings later would be unbalanced. Its
+# data and scan inputs are tied low and its reset high, so it holds 0 and is not on a scan chain.
 # Every spare is named spare_g<group>_<cell>_<index>.
 
 set spare_pitch 230.0
