@@ -7,7 +7,7 @@ The plan was changed for every finding, and the change is part of :doc:`specific
 A second review of the plan added the cases SR-1 to SR-6. Findings made later, by the
 protocol models or during implementation, follow as LF rows. The RV rows come from reading the
 layout and the sign-off configuration of run full-02; RV-9 to RV-13 from reading release 1.0
-as a block hand-off.
+as a block hand-off, and RV-14 to RV-17 from reading release 1.0.1 the same way.
 
 .. list-table::
    :header-rows: 1
@@ -238,6 +238,26 @@ as a block hand-off.
      - The utilization step read the placed layout (50.8%) while the README quoted the final one (53.1%).
      - The step reads the final layout, spares included, and gives the placed figure on a second line; CI reads the placed layout by its own target.
      - ``make utilization``, ``make utilization-placed``, ``make utilization-bad``
+   * - RV-14
+     - serious
+     - The kit deck's extra rule set found 4 M2.c1 markers on the release 1.0.1 GDS, which the project's summary placed in the seal ring at the die's corner (first at 9.99, 5.14 um), and their cause was not traced.
+     - The markers lie inside the kit's 2P SRAM cell, in its row decoder RM_IHPSG13_2P_ROWDEC7. The deck's deep mode keeps each marker in its own cell's coordinates, and the summary read those as die coordinates; it now carries each marker up through its cell's reference. Small cases with the deck unchanged: the kit's seal ring alone at the die's size, and the four 340 um die corners of the merged GDS with the pad corner cells and the fill, are clean; on the merged GDS cut down to Metal2, Via1, the SRAM marker and EdgeSeal, deep mode finds 3 M2.c1 markers in the row decoder and flat mode none. No project geometry is involved, so the seal step is unchanged, and ``make kit-drc`` stays open on the deep-mode markers inside the kit's cell.
+     - ``make seal-ring-drc``, ``make seal-corner-drc``, ``make seal-corner-drc-bad``, ``make kit-drc-m2-modes``, ``make kit-drc-m2-modes-bad``, ``make kit-drc-summary-cell``, ``make kit-drc``; run full-07
+   * - RV-15
+     - moderate
+     - 256 hold cells delayed scan data (full-06), because the chains were ordered by placement before the clock tree: about 1,100 shift hops ran from an early-clocked flop into one clocked more than 20 ps later.
+     - The chains are stitched again after the tree, leaf group by leaf group, each next flop chosen by wire and by later capture clock. Hops into a later clock fell to about 100. In full-07 scan data has 199 hold cells. 20 stand after global routing (59 in full-06), and the other 179 are the functional ECO's, which pads every endpoint that meets hold by less than its 0.05 ns margin; before it no endpoint missed hold (worst +0.034 ns at fast). The chains stay balanced to one flop, none ends on a synchronizer's first stage and no spare flop is on a chain, which the chain tracer now checks.
+     - ``make scan-sim``, ``make scan-chains-bad``; runs route-07, full-07
+   * - RV-16
+     - moderate
+     - Hold cells grew from 550 (full-05) to 922 (full-06) with no RTL change, and the record left the cause open.
+     - Two causes. Once the SPI target was placed under its pads, the tree builder kept to buffers alone, and every clk sink came 0.38 ns later at slow. The SRAMs were hung from a nominal buffer stage of 0.12 ns that was 0.17 to 0.30 ns in fact, so half of them were clocked after their partners instead of 0.4 ns ahead. The tree's cells are now named with inverters, and each SRAM is hung by trial on estimated wires. Taking the spare flops off the tree saved 0.08 ns more but broke the clock slew limit on four far leaves, so they stay on it. Hold cells are 699 in full-07 against 922 in full-06, 329 of them on SRAM inputs against 508. The lead costs no hold cells: without it the same flow needs 285 more on the SRAM inputs and loses 0.28 ns of read setup.
+     - ``scripts/cell_growth.py``, ``make sram-paths``, ``make check-port-skew``; runs route-07 to route-11, cts-01 to cts-04, full-07
+   * - RV-17
+     - minor
+     - The router's open messages were not explained: what the spi_cs_n bond-pad net couples to, which nets the repair finds "into or over blocks that need sharper edges", and the outputs' 3.4 ns edges at the 10 pF board load.
+     - The extraction that the repair reads couples the bond-pad net to no net at all (0.000 of 1,619.9 fF), which the pending row now says. The sharper-edges nets are SRAM input nets, which the ECO's own repair buffers or resizes in the same step, so none is left in the layout. In full-07 they are two, into the sorter SRAMs' A_BIST_MEN (0.325 ns before the repair) and A_DIN[30] pins (0.276 ns), each given a buffer ahead of the macro; the repair prints no limit, and three BIST_EN nets with slower edges (0.40 to 0.48 ns) are not among them, so the rule is not a slew limit alone. The integration notes give each output's edge rate at 10 pF at every corner and weigh the 16 mA pad against the output budget and the switching noise.
+     - ``make clear-noise-probe``, ``make sharp-edges-probe``, ``make pad-edge-table``, ``make pad-edge-table-bad``; run full-07
 
 
 Surviving mutants

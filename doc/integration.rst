@@ -177,12 +177,99 @@ keep the clk-period spacing given in :doc:`interface`.
 spi_cs_n clears the SPI frame flops asynchronously, so a glitch on it ends a frame in the
 middle of a transfer. Inside the block, the pad drives a buf_16 on the row under it and the
 whole tree to the 23 clear pins is routed at double spacing, with a strong driver on every
-net of the tree. The block cannot hold the bond pad's own net: the router's coupling
-estimate still reads that the spi_cs_n bond-pad net could move by 0.71 of the supply, and
-the figure does not change with the board's driver, with the drive set to zero, or with the
-neighbouring pads moved away (``make clear-noise-probe``). The board should drive spi_cs_n
-from a low-impedance source with clean edges and keep its trace and bond wire away from
-spi_sck, its neighbour on the north edge.
+net of the tree. The router's repair still warns that the spi_cs_n bond-pad net could move
+by 0.71 of the supply. The extraction that it reads couples that net to no other net: all
+of its 1,619.9 fF is to ground, 1,553.9 fF of it on the pad cell's own pad pin, and its
+neighbours spi_sck and spi_mosi have the same figures without a warning, because they reach
+no clear pin. The figure does not change with the board's driver, with the drive set to
+zero, or with the neighbouring pads moved away (``make clear-noise-probe``). Inside the
+chip no aggressor is named. The board should drive spi_cs_n from a low-impedance source with
+clean edges and keep its trace and bond wire away from spi_sck, its neighbour on the north
+edge.
+
+Output pads
+-----------
+
+Every output (tx_clk, tx_frame, tx_data[15:0] and spi_miso) uses the kit's 16 mA pad,
+sg13g2_IOPadOut16mA. :doc:`output_pads` gives the rise and fall times (10 to 90%) and the
+c2p to pad delays of the kit's 4, 16 and 30 mA output pads at the 10 pF board load, at the
+slow, typical and fast corners (``make pad-edge-table``, from the kit's I/O Liberty at
+0.2 ns input slew). The board sees these edges at every output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Rise time at 10 pF
+     - Fall time at 10 pF
+   * - slow (1.08 V core, 3.0 V I/O, 125 C)
+     - 3.75 ns
+     - 3.55 ns
+   * - typical (1.2 V, 3.3 V, 25 C)
+     - 2.45 ns
+     - 2.27 ns
+   * - fast (1.32 V, 3.6 V, -40 C)
+     - 1.73 ns
+     - 1.61 ns
+
+The load is above the pad pin's max_capacitance in the Liberty (2.10 pF at slow) but inside
+its delay tables, which reach 15 pF, and the sign-off configuration names the output pad
+pins with that reason. In the layout the pad registers drive c2p with 0.94 ns edges at slow,
+which lengthens the pad delay to 6.1 ns but leaves the edge at the pad as in the table.
+
+The tx data leave on the clk edge at which tx_clk falls and are sampled on the next rising
+edge of tx_clk, half a tx_clk period (8.695 ns) later, so the 7.0 ns output delay leaves
+1.695 ns, and 1.445 ns after the 0.25 ns setup uncertainty. tx_clk leaves through a pad of
+its own, so the pad delay stands in both the data and the clock arrival and cancels, but for
+the 5% variation on each side, a tenth of the pad's delay. Another pad strength therefore
+moves the tx setup slack by that term alone: against the 16 mA pad's slack of +0.926 ns at
+slow (run full-07), the 30 mA pad would gain about 0.02 ns and the 4 mA pad lose about
+0.43 ns. The 4 mA pad's 14.2 ns rise at slow is longer than tx_clk's 8.695 ns high and
+low phases, so neither tx_clk nor the data would reach full swing at 10 pF.
+
+The data, tx_frame and the falling edge of tx_clk switch on the same clk edge, so up to 18
+outputs on the east edge switch together. The ring has five IOVDD and five IOVSS pads, and
+its supply rails run through every pad, filler and corner cell, but the east edge has one
+pair, at its south end. The Liberty gives no supply current waveform, so the current of one
+output is estimated from its edge as C x 0.8 x VIO / t, with t the 10 to 90% time, and its
+rate of change as twice that over t. The package is not chosen, and 5 nH per I/O supply
+connection is an assumption. The bounce below is L di/dt at the fast corner (3.6 V) for 18
+outputs falling together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad
+     - Fall time at fast
+     - di/dt per output
+     - Bounce, one IOVSS pad
+     - Bounce, five IOVSS pads shared
+   * - sg13g2_IOPadOut4mA
+     - 6.01 ns
+     - 1.6 mA/ns
+     - 0.14 V
+     - 0.03 V
+   * - sg13g2_IOPadOut16mA
+     - 1.61 ns
+     - 22 mA/ns
+     - 2.0 V
+     - 0.40 V
+   * - sg13g2_IOPadOut30mA
+     - 1.22 ns
+     - 39 mA/ns
+     - 3.5 V
+     - 0.70 V
+
+These first-order figures overstate the bounce, since a driver's current falls as its own
+supply moves, but they rank the pads. The 30 mA pad nearly doubles the noise for 0.02 ns of
+margin, and the 4 mA pad cuts it more than tenfold but gives edges longer than the tx_clk
+phases. The 16 mA pad is the weakest of the three that gives full-swing edges at 10 pF,
+so it is the one with the least noise that meets the link's timing. With the east pair
+alone the estimate is still above the 0.8 V input low level of a 3.3 V receiver, and a
+quiet low output, tx_clk just after its falling edge included, follows the IOVSS bounce.
+The board must therefore decouple IOVDD to IOVSS close to the east edge and keep the
+inductance of those supply connections low. More I/O supply pads among the link outputs
+would lower the bounce but change the pad ring, which is outside this release.
 
 Test mode pins
 --------------

@@ -411,10 +411,6 @@ target was placed under its pads, and every clk sink came 0.3 to 0.4 ns later, w
 hold cells through the derates on the branches that launch and capture do not share
 (:doc:`../runs/records/route-07`).
 
-The spare flops come off the clk net before the tree is built, because their lattice
-reaches the empty corners of the core, and each is hung on the nearest rising leaf net
-with room for one more load once the tree stands.
-
 The clock pins of the SRAMs are taken off the clk net before the tree is built, because
 the tree builder would put them on a separate tree, clocked well before the registers that
 talk to them. After the tree, the clock pins of each SRAM get a buffer for that SRAM alone
@@ -428,6 +424,8 @@ arrival weighing as much as 3 um of wire), measures its lead on estimated wires,
 the net that comes closest. A lead over 0.44 ns counts as a miss, because the routed SRAM
 clock pins must stay within 500 ps of the mean of their group, which a lead of 0.5 ns broke
 by up to 64 ps in run full-04. A second pass redoes each SRAM whose net later took another.
+In run full-07 two SRAMs aimed at 0.39 to 0.40 ns on placed wires came out 0.51 and 0.52 ns
+ahead after routing, so the cap leaves too little room and the skew bar is missed (open).
 
 The lead is most of the hold time of the SRAM itself, about 0.3 ns at the fast corner and
 0.5 to 0.9 ns at the slow one. An SRAM clocked ahead of the registers that write it leaves
@@ -574,9 +572,10 @@ at the drive strengths that the design uses most, with their inputs on tie cells
 outputs open, 975 cells and 11,676 um2 in all, 1.6% of the standard-cell area. They stand on
 a lattice of 230 um over the rows and of 115 um over the placed logic of the banks and the
 sorter, clear of the notch, the macros and their halos. The gates and tie cells are
-dont_touch. The spare flops hang on the nearest leaf net of the clk tree, so that a change
-finds them clocked, with data, scan input and enable tied low and reset tied high, and they
-are on no scan chain. :doc:`integration` lists every spare and its place.
+dont_touch. The spare flops hang on the clk tree, so that the tree balances them and a
+change finds them clocked, with data, scan input and enable tied low and reset tied high,
+and they are on no scan chain. Hung on the nearest leaf after the tree instead, four far
+spares broke the 150 ps clock slew limit at the typical corner (:doc:`../runs/records/full-07`). :doc:`integration` lists every spare and its place.
 
 The macros are placed by flow/floorplan.tcl. The positions are the lower left corners of
 the macros on the die, in um.

@@ -1,5 +1,5 @@
 route-07 to route-11: hold cells from the scan order, the tree's cells, the spare flops and the SRAM lead
-=======================================================================================================
+=========================================================================================================
 
 Hold cells grew from 550 in full-05 to 922 in full-06 with no RTL change: on the SRAM inputs
 from 290 to 508, on scan data from 118 to 256, and the functional ECO added 292 where it
@@ -59,8 +59,8 @@ each such path took hold cells. The larger latency adds to that through the 5% d
 the branches that launch and capture do not share.
 
 The spare flops and the double-spaced clear nets were the other candidates. With the spare
-flops taken off the clk net before the tree (route-08), the mean arrival fell by 0.08 ns
-only. The clear nets carry no clock. Which change made the tree builder keep to buffers was
+flops taken off the clk net before the tree (route-08), the partner registers' mean arrival
+fell by 0.08 ns only. The clear nets carry no clock. Which change made the tree builder keep to buffers was
 found by leaving each one out of the placement (runs cts-01 to cts-03):
 
 .. list-table::
@@ -104,9 +104,11 @@ Fixes
   0.44 ns counts as a miss, because the routed SRAM pins may stand no more than 500 ps from
   the mean of their registers (make check-port-skew), and a second pass redoes those whose
   net later took another SRAM.
-- **The spare flops** come off the clk net before the tree and are hung on the nearest leaf
-  net afterwards (flow/clock_prepare.tcl, flow/clock_finish.tcl), so they no longer stretch
-  the tree into the empty corners of their lattice.
+- **The spare flops** came off the clk net before the tree and were hung on the nearest leaf
+  net afterwards (route-08 to route-11), which took 0.08 ns off the latency. In the first
+  sign-off run of full-07 four clock pins on far leaves broke the 150 ps clock slew limit at
+  the typical corner (spare_g04_sdfrbpq_0/CLK at 166 ps), so the spare flops are on the tree
+  again as in full-06, and the tree balances them.
 - **The scan chains are stitched again after the tree** (flow/scan_reorder.tcl, R2-2 of the
   review table). Each chain keeps its band by height and its falling-edge flops at the head,
   finishes the leaf group that it is in, and then takes the flop that costs least in wire
@@ -179,9 +181,20 @@ figure at the slow corner before the functional ECO.
      - 45
      - 54
      - +0.597 ns
+   * - full-07
+     - route-10 with the spare flops on the tree again
+     - 699
+     - 329
+     - 199
+     - 107
+     - +0.846 ns
 
 The other hold cells delay clock-gate enables, reset pins and cells that feed several of
-the classes; the release build's full table is in full-07.
+the classes; the release build's full table is in :doc:`full-07`. In full-07 the functional
+ECO added 269 hold cells (62 in route-10), 179 of them on scan data, although no endpoint
+missed hold before it (worst +0.034 ns at fast): it pads every endpoint that meets hold by
+less than its 0.05 ns margin, and with the spare flops back on the tree more scan hops
+landed just under that margin.
 
 What the SRAM lead costs and buys
 ---------------------------------
