@@ -221,3 +221,13 @@ flow has a record in ``records/``.
      - 0
      - -
      - :doc:`records/route-07`
+   * - full-07
+     - 67c7be6
+     - release 1.0.2: make signoff in a clean checkout, then the release run
+     - +0.647
+     - 0
+     - +0.248 / +0.092
+     - 0 edges short of tracks
+     - 0 (sign-off drc)
+     - 0.763 mm2
+     - :doc:`records/full-07`
