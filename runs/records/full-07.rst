@@ -182,7 +182,8 @@ the file that the build's ``--record`` wrote, committed unchanged, and the relea
 record check found every figure within its tolerance of it.
 
 ``make ci`` ran in a fresh clone of 67c7be6 with an empty HOME: 24 passed, 0 failed, in 17.5
-minutes on four cores shared with other runs.
+minutes on four cores shared with other runs; and again in a fresh clone of a5b1b51, the
+commit that first recorded this run: 24 passed, 0 failed, in 14 minutes on eight cores.
 
 Hold cells
 ----------
