@@ -85,7 +85,9 @@ Four of the project's scripts fail, and each is listed in signoff/pending with i
   0.513 ns ahead of their registers' mean at the slow corner, past the project's 0.5 ns bar
   for SRAM pins. The tree's hook aimed them at 0.4 ns and estimated 0.396 and 0.390 ns on
   placed wires; after routing, with the sign-off's extraction, they came out about 0.12 ns
-  further ahead. The sign-off's own clock check, which bounds the registers on port paths,
+  further ahead. The flow's own extraction of the same layout, at nominal RC, reads 0.492
+  and 0.482 ns; the sign-off's slow corner takes 1.12 times the nominal RC, which lengthens
+  the registers' longer clock branches more than the SRAMs'. The sign-off's own clock check, which bounds the registers on port paths,
   passes. The fast corner passes with 0.240 ns at most.
 - ``make bist-final``: BIST passes, but two setup violations at spi_read_data[9] cannot be
   given to one pin, because the cell model's check names D and SCD at the same limit. Since
