@@ -231,3 +231,13 @@ flow has a record in ``records/``.
      - 0 (sign-off drc)
      - 0.763 mm2
      - :doc:`records/full-07`
+   * - route-12
+     - 67c7be6 with SRAM_CLOCK_LEAD=0.3
+     - routed, ECO
+     - +0.874 before the ECO
+     - 0
+     - 854 hold cells, 471 on SRAM inputs
+     - not read
+     - not read
+     - -
+     - :doc:`records/full-07`

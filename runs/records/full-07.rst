@@ -104,7 +104,11 @@ The first two follow from this release's changes: the SRAM leads now land where 
 aimed, and the cap on the estimate leaves no room for the routed lead to grow, and the
 second stitch joins flops of two clocks where the chain crosses from the SPI target into
 the CSR block. Neither was fixed in this release, because a new layout would have needed a
-new run of the kit deck's extra rules (about 165 minutes).
+new run of the kit deck's extra rules (about 165 minutes). A working build of the same flow
+with the lead aimed at 0.3 ns (run route-12, ``SRAM_CLOCK_LEAD=0.3``, not released) landed
+the leads at 0.22 to 0.29 ns on placed wires and 0.22 to 0.41 ns after routing with the
+flow's extraction, inside the bar, but took 854 hold cells (471 on SRAM inputs) against 699
+(329); a cap that follows the routed lead would keep more of the lead's saving.
 
 Kit DRC
 -------
