@@ -124,8 +124,12 @@ running beside them and found only the 2,048 metal1_pin_Offgrid markers inside t
     allowed  metal1_pin_Offgrid       2048 in RM_IHPSG13_1P_64x64_c2_bm_bist       first at (1933.57, 1777.08) in RM_IHPSG13_1P_BLDRV
     1 reports, 1 rule and cell pairs with markers, 0 not allowed
 
-The extra rule set, on its own on one core in the deck's deep mode, had not finished when
-this record was first committed; its outcome is given in the README's open items.
+The extra rule set, on its own on one core in the deck's deep mode, had not finished at the
+last commit of this record: after 168 minutes (it shared the machine with the release run)
+it had printed 80 rules, every one with 0 markers, and was in the rules after CntB.b. In
+full-06 the same set took 164 minutes alone and its slowest rules were the latch-up rules,
+which come later in the deck. ``make kit-drc`` therefore has no verdict on this GDS yet, and
+stays open.
 
 The markers that release 1.0.1's record placed in the seal ring at (9.99, 5.14) were read
 wrongly. A deep-mode run keeps each marker in the cell where it was found, in that cell's
