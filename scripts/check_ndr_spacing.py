@@ -80,7 +80,13 @@ with open(arguments.def_file) as source:
             if previous is not None:
                 x0, x1 = sorted((previous[0], x))
                 y0, y1 = sorted((previous[1], y))
-                segments[name].append((net, x0 - half, y0 - half, x1 + half, y1 + half, max(x1 - x0, y1 - y0)))
+                if section == "SPECIALNETS" and x1 - x0 > 0 and y1 == y0:
+                    box = (x0, y0 - half, x1, y1 + half)  # flush ends along x
+                elif section == "SPECIALNETS" and y1 - y0 > 0 and x1 == x0:
+                    box = (x0 - half, y0, x1 + half, y1)  # flush ends along y
+                else:
+                    box = (x0 - half, y0 - half, x1 + half, y1 + half)
+                segments[name].append((net,) + box + (max(x1 - x0, y1 - y0),))
             previous = (x, y)
 
 if units is None:

@@ -120,11 +120,16 @@ NDR_SPACING = python3 scripts/check_ndr_spacing.py --lef $(FLOW_HOME)/platforms/
 check-ndr-spacing: $(FINAL_DEF)
 	$(NDR_SPACING) $(FINAL_DEF)
 
-# two wires 0.3 um apart, one under the rule, must fail
+# two wires 0.3 um apart, one under the rule, must fail; so must a supply patch whose flush end
+# stands 0.3 um from a ruled wire's end, while the same patch at 0.42 um must pass
 check-ndr-spacing-bad:
 	@mkdir -p $(CHECKS_BUILD)
 	! $(NDR_SPACING) tests/cases/ndr_close.def > $(CHECKS_BUILD)/ndr_spacing_bad.log
 	grep -q '^FAIL Metal2 .* gap 0.300 um < 0.420 um between clear and neighbour' $(CHECKS_BUILD)/ndr_spacing_bad.log
+	! $(NDR_SPACING) tests/cases/ndr_patch_close.def > $(CHECKS_BUILD)/ndr_patch_bad.log
+	grep -q '^FAIL Metal5 .* gap 0.300 um < 0.420 um between clear and VSS' $(CHECKS_BUILD)/ndr_patch_bad.log
+	$(NDR_SPACING) tests/cases/ndr_patch_flush.def > $(CHECKS_BUILD)/ndr_patch_good.log
+	grep -q '^pass Metal5 .* at least 0.420 um' $(CHECKS_BUILD)/ndr_patch_good.log
 
 # output pad edge rates and delays at the board load, from the kit's I/O Liberty of each corner
 PAD_EDGE_RATES = python3 scripts/pad_edge_rates.py --rtl rtl --load 10.0 --slew 0.2
