@@ -11,6 +11,7 @@ source [file join [file dirname [info script]] via_resistance.tcl]
 source [file join [file dirname [info script]] async_clears.tcl]
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_decap*}
 file mkdir $::env(FLOW_REPORTS)
+set flow_dir [file dirname [file normalize [info script]]]
 
 proc extract {name} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -56,6 +57,10 @@ proc repair_round {name arguments} {
     set before [net_state]
     remove_fillers
     global_route -start_incremental
+    # the SRAM clock trim, inside the incremental window so that its nets are rerouted with the rest
+    if {$name eq "func"} {
+        uplevel #0 [list source [file join $::flow_dir sram_trim.tcl]]
+    }
     # the extracted loads can put a macro output or a long net just past its limit, and the
     # routed repair before this stage only saw estimated wires
     if {$name eq "func"} {
@@ -109,6 +114,9 @@ if {[missed] || $mode eq "func"} {
     }
     extract ${mode}_after
     report_mode ${mode}_after
+    if {$mode eq "func"} {
+        sram_report "lead after the ECO" $sram_groups
+    }
 }
 
 write_db $::env(FLOW_ECO_DB)
