@@ -543,7 +543,9 @@ line.
 
 Timing checks are reported by instance but do not make outputs unknown, because a check on
 the first stage of a synchronizer, or on the scan input of a flop while scan_en is low,
-does not stand for a fault. Note that the SDF names the bond pads and antenna diodes, which
+does not stand for a fault. Where the delay file gives a scan flop's D and SCD one limit,
+the bench runs a second time with a probe on those two pins, and the pin that moved at the
+violation's data event is the one judged (tools/README.rst). Note that the SDF names the bond pads and antenna diodes, which
 the simulation netlist leaves out, so the wire delays on their nets are not applied.
 
 ``make bist-final-fault`` shows that the check fails on a bad memory. It runs the same
