@@ -390,8 +390,8 @@ fault case with the scan enable of one flop tied low, show that the chains take 
      - setup 0 ns, hold 0.05 ns
      - flow/eco.tcl
    * - SRAM clock lead
-     - 0.4 ns ahead of the partner registers
-     - flow/clock_finish.tcl
+     - 0.4 ns ahead of the partner registers, at most 0.45 ns on the routed layout
+     - flow/clock_finish.tcl, flow/sram_trim.tcl
    * - Output link
      - 1.7 ns beyond the 7.0 ns output delay
      - the tx launch edge above
@@ -424,8 +424,13 @@ arrival weighing as much as 3 um of wire), measures its lead on estimated wires,
 the net that comes closest. A lead over 0.44 ns counts as a miss, because the routed SRAM
 clock pins must stay within 500 ps of the mean of their group, which a lead of 0.5 ns broke
 by up to 64 ps in run full-04. A second pass redoes each SRAM whose net later took another.
-In run full-07 two SRAMs aimed at 0.39 to 0.40 ns on placed wires came out 0.51 and 0.52 ns
-ahead after routing, so the cap leaves too little room and the skew bar is missed (open).
+In run full-07 (release 1.0.2) two SRAMs aimed at 0.39 to 0.40 ns on placed wires came out
+0.51 and 0.52 ns ahead after routing, and the skew bar was missed. Routing moves each SRAM's
+lead by a different amount (0.00 to 0.13 ns in that layout), so the functional ECO now trims
+it on the routed layout (flow/sram_trim.tcl): it reads each SRAM's lead on the extracted
+wires and puts sg13g2_buf_1 stages, at most three, ahead of the SRAM's clock buffer until
+the lead is within 0.45 ns, which leaves room for the 0.03 ns that the sign-off's
+extraction added in full-07. The trimmed nets are rerouted with the ECO's other changes.
 
 The lead is most of the hold time of the SRAM itself, about 0.3 ns at the fast corner and
 0.5 to 0.9 ns at the slow one. An SRAM clocked ahead of the registers that write it leaves
