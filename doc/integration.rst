@@ -366,10 +366,15 @@ hold as shipped.
      - 924, six Pad.fR rules (sign-off drc of run full-05); recommended rules, left out of ``make kit-drc``
      - where the kit's bond pad meets its I/O cell, noted and not counted by the sign-off
 
-The kit's extra rule set (run on its own by ``make kit-drc``, 164 minutes on one core)
-found 4 markers of M2.c1 in the seal ring at the die's corner on the release 1.0.1 GDS (run
-full-06). They are open; the seal ring is the kit's generated cell, and the cause was not
-traced.
+   * - M2.c1
+     - 4 (``make kit-drc`` on the release 1.0.2 layout, run full-07, extra rule set in deep mode)
+     - inside RM_IHPSG13_2P_ROWDEC7, the row decoder of the kit's 2P SRAM (RM_IHPSG13_2P_512x32_c2_bm_bist), where a via pair is drawn twice at one place by two of the kit's cells; the same rules in flat mode find none there (``make kit-drc-m2-modes``), so they are not allowed by name and ``make kit-drc`` stays open on them
+
+The extra rule set runs on one core in the deck's deep mode, about five hours on this
+die. The four M2.c1 markers of release 1.0.1's record, then placed in the seal ring at the
+die's corner, are these markers, read in their cell's coordinates. The seal ring alone at
+the die's size and the four die corners with the pad corners and fill are clean
+(``make seal-ring-drc``, ``make seal-corner-drc``).
 
 Hand-off views
 --------------

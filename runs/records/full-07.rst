@@ -131,6 +131,13 @@ full-06 the same set took 164 minutes alone and its slowest rules were the latch
 which come later in the deck. ``make kit-drc`` therefore has no verdict on this GDS yet, and
 stays open.
 
+Afterwards ``make kit-drc`` ran again, to its end, on the same release GDS in a checkout of
+67c7be6, with nothing else on its core (first given in the README at 8ef141c). The tables took 3,111 s and found only
+the 2,048 allowed markers. The extra rule set, in deep mode on one core, took 17,969 s and
+found 4 M2.c1 markers inside the kit's 2P SRAM cell (the first at (742.75, 1324.03) in
+RM_IHPSG13_2P_ROWDEC7) and no other marker, so the summary fails on those four, as the
+small cases below predicted. They are the kit's: the project's side has no geometry there.
+
 The markers that release 1.0.1's record placed in the seal ring at (9.99, 5.14) were read
 wrongly. A deep-mode run keeps each marker in the cell where it was found, in that cell's
 coordinates, and the summary took those as die coordinates: (9.99, 5.14) is a point of the
