@@ -46,7 +46,7 @@ check-placed-bad: $(PLACED_DEF)
 	done
 
 # the landing checks; each step runs even when an earlier one failed, and the summary line counts them
-CI_STEPS = bench synth place check-placed check-placed-bad equivalence early check_floorplan check_floorplan_bad scan-chains-bad check-signal-layers-bad utilization-placed utilization-bad check-em-fault ir-report-fault bench-fault counter-rule counter-rule-fault clear-noise-log-bad check-ndr-spacing-bad pad-edge-table-bad kit-drc-summary-cell kit-drc-m2-modes-bad seal-corner-drc-bad
+CI_STEPS = bench synth place check-placed check-placed-bad equivalence early check_floorplan check_floorplan_bad scan-chains-bad check-signal-layers-bad utilization-placed utilization-bad check-em-fault ir-report-fault bench-fault counter-rule counter-rule-fault clear-noise-log-bad check-ndr-spacing-bad pad-edge-table-bad kit-drc-summary-cell kit-drc-m2-modes-bad seal-corner-drc-bad gds-same-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \

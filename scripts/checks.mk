@@ -237,6 +237,15 @@ kit-drc-summary-cell:
 	grep '^FAIL *M2.c1 *1 in RM_IHPSG13_2P_512x32_c2_bm_bist *first at (762.25, 1885.37) in RM_IHPSG13_2P_ROWDEC7' \
 	  $(CHECKS_BUILD)/kit_drc_cell.log
 
+# the geometry comparison of two GDS files: equal shapes written at another time are the same
+# layout, and one shape moved by 5 nm must fail
+.PHONY: gds-same-bad
+gds-same-bad:
+	rm -rf $(CHECKS_BUILD)/gds_same && python3 tests/cases/gds_pair.py $(CHECKS_BUILD)/gds_same
+	! cmp -s $(CHECKS_BUILD)/gds_same/a.gds $(CHECKS_BUILD)/gds_same/b.gds
+	python3 scripts/gds_same.py $(CHECKS_BUILD)/gds_same/a.gds $(CHECKS_BUILD)/gds_same/b.gds
+	$(call expect_failure,python3 scripts/gds_same.py $(CHECKS_BUILD)/gds_same/a.gds $(CHECKS_BUILD)/gds_same/c.gds,^FAIL different layout:)
+
 # the kit's seal ring alone, at the die size from the seal step, through the same corner check
 .PHONY: seal-ring-drc
 seal-ring-drc:
