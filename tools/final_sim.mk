@@ -43,6 +43,7 @@ define bist_final_run
 	  $(call final_sim_timing_checks,$(FINAL_SIM_BUILD)/$(1)/timing_checks.tsv) --write-probe probe.sv > timing_checks.log 2>&1; checks=$$?; \
 	  cat timing_checks.log; \
 	  if test $$checks -eq 1 && grep -q '^  always' probe.sv; then \
+	    echo "the verdict above is the first run's: D-or-SCD pins go to a second run with the probe, whose verdict counts"; \
 	    mkdir -p probe && cd probe && cp ../probe.sv . && \
 	    { $(call final_sim_poppy,.,$(2),$(abspath $(FINAL_SIM_BUILD)/$(1))/probe/probe.sv); }; probe_status=$$?; \
 	    grep -E '^(\[tchk\]|BIST FINAL)' sim.log; \
