@@ -173,6 +173,21 @@ as a block hand-off, and RV-14 to RV-17 from reading release 1.0.1 the same way.
      - The kit's deck finds M2.b and NW.b where the backs of two 512x32 macros abut, because the macros' tap rows end 0.03 um inside their edges. Sign-off does not count markers inside macros.
      - The backs stand 1.8 um apart (RV-4).
      - ``make kit-drc`` on the merged GDS, run full-03
+   * - LF-11
+     - moderate
+     - Release 1.0.2 missed the project's 500 ps SRAM clock skew bar at two SRAMs (sorter_ram_0 0.522 ns, sorter_ram_3 0.513 ns at slow): the tree's hook aims each lead on placed wires, and routing moved these two about 0.12 ns further ahead.
+     - The functional ECO reads each lead on the routed, extracted wires and adds buf_1 stages ahead of the SRAM's clock buffer until the lead is within 0.45 ns (flow/sram_trim.tcl). Four SRAMs got one stage each; every SRAM pin is within 0.468 ns at slow with the sign-off's extraction. Hold cells on SRAM inputs rose from 329 to 344.
+     - ``make check-port-skew``; runs full-07 (failing), full-08 and full-09
+   * - LF-12
+     - minor
+     - The final-netlist BIST run of release 1.0.2 found two setup violations at spi_read_data[9] that the cell model's timing check names for D or SCD alike, so the check could not tell an allowed scan-input miss from a functional one and failed.
+     - A second run puts a probe on the pins of such checks and records their events; a violation is then judged on the pin that moved. Both are SCD events with SCE held low. ``make bist-final-probe-bad`` shows the judgement failing with an event on D or on both pins.
+     - ``make bist-final``, ``make bist-final-probe-bad``; runs full-07 (failing), full-09
+   * - LF-13
+     - minor
+     - The clear trees' spacing check read a 0.110 um Metal5 gap between a clear net and a router patch in release 1.0.2, because it extended every special wire's ends by half its width; neither the sign-off drc nor the kit deck marked it.
+     - The GDS draws special wires flush at their ends and regular wires with half-width extensions, and the check now reads them so: the gap is 0.420 um, the rule's spacing. A patch at 0.300 um must still fail.
+     - ``make check-ndr-spacing``, ``make check-ndr-spacing-bad``; runs full-07 (failing), full-09
    * - RV-1
      - serious
      - Power, static drop and the EM currents were taken over the whole workload run, reset, configuration, release-delay fill, flush burst and drain included. If the steady phase were half the run, the signed-off power would be half the peak, and a segment at 51.5% of its derated limit could reach it at the peak.

@@ -430,7 +430,12 @@ lead by a different amount (0.00 to 0.13 ns in that layout), so the functional E
 it on the routed layout (flow/sram_trim.tcl): it reads each SRAM's lead on the extracted
 wires and puts sg13g2_buf_1 stages, at most three, ahead of the SRAM's clock buffer until
 the lead is within 0.45 ns, which leaves room for the 0.03 ns that the sign-off's
-extraction added in full-07. The trimmed nets are rerouted with the ECO's other changes.
+extraction added in full-07. The trimmed nets are rerouted with the ECO's other changes. In
+release 1.0.3 (run full-09) it put one stage ahead of queue_ram_0, sorter_ram_0,
+sorter_ram_3 and sums_ram, whose leads of 0.455 to 0.492 ns became 0.351 to 0.388 ns, and
+every SRAM ended within 0.450 ns on the flow's extraction and within 0.468 ns of its group's
+mean with the sign-off's. Hold cells on SRAM inputs rose from 329 to 344 against release
+1.0.2, as the four SRAMs now clock later; the trim's share was not measured apart.
 
 The lead is most of the hold time of the SRAM itself, about 0.3 ns at the fast corner and
 0.5 to 0.9 ns at the slow one. An SRAM clocked ahead of the registers that write it leaves

@@ -241,3 +241,23 @@ flow has a record in ``records/``.
      - not read
      - -
      - :doc:`records/full-07`
+   * - full-08
+     - fbb351b
+     - make signoff in a clean checkout (candidate of release 1.0.3, SRAM clock trim)
+     - +0.642
+     - 0
+     - +0.167 / +0.085
+     - 0 edges short of tracks
+     - 0 (sign-off drc)
+     - 0.764 mm2
+     - :doc:`records/full-08`
+   * - full-09
+     - 17ff979
+     - release 1.0.3: make signoff in a clean checkout, then the release run
+     - +0.642
+     - 0
+     - +0.167 / +0.085
+     - 0 edges short of tracks
+     - 0 (sign-off drc)
+     - 0.764 mm2
+     - :doc:`records/full-09`
