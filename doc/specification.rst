@@ -435,7 +435,7 @@ release 1.0.3 (run full-09) it put one stage ahead of queue_ram_0, sorter_ram_0,
 sorter_ram_3 and sums_ram, whose leads of 0.455 to 0.492 ns became 0.351 to 0.388 ns, and
 every SRAM ended within 0.450 ns on the flow's extraction and within 0.468 ns of its group's
 mean with the sign-off's. Hold cells on SRAM inputs rose from 329 to 344 against release
-1.0.2, as the four SRAMs now clock later; the trim's share was not measured apart.
+1.0.2, whose routed layout ahead of the ECO is the same, as the four SRAMs now clock later.
 
 The lead is most of the hold time of the SRAM itself, about 0.3 ns at the fast corner and
 0.5 to 0.9 ns at the slow one. An SRAM clocked ahead of the registers that write it leaves

@@ -28,27 +28,54 @@ The build
 and an empty HOME, in 108 minutes (15:04 to 16:52 UTC), on six cores for its first 42
 minutes and on thirteen after, beside the kit deck's run on the full-08 GDS. Synthesis to
 the routed ECO took 5 minutes, the own fill and the GDS 30, the sign-off command 69 (its
-drc 68 of them) and the own scripts 4. The build ran from synthesis to the GDS and the hand-off views,
-then the sign-off command with ``--record``, which wrote runs/signoff.csv, then the
-project's own scripts::
+drc 68 of them) and the own scripts 4. The build ran from synthesis to the GDS and the
+hand-off views, then the sign-off command with ``--record``, which wrote runs/signoff.csv,
+then the project's own scripts (below). The sign-off command's lines, every check's::
 
-    PASS  lock, design, size, structure, antenna, placement, equiv, crossings, bench, grid,
-          parasitics, electrical, gatesim, macros, corners, slack, exceptions, constrained,
-          clocks, sdc, coverage, power, rtl, mutants, ir, lvs, drc, goals
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 20 s
+    PASS  structure    6 of 6 items passed, 68 s
+    PASS  antenna      1 of 1 items passed, 121 s
+    PASS  placement    3 of 3 items passed, 158 s
+    PASS  equiv        6 of 6 items passed, 178 s
+    PASS  grid         11 of 11 items passed, 422 s
+    PASS  bench        16 of 16 items passed, 554 s
+    PASS  parasitics   3 of 3 items passed, 820 s
+    PASS  electrical   28 of 28 items passed, 822 s
     OPEN  routing      5 of 6 items passed, 824 s
-          fail top_layer: 52 nets above Metal5: clk on TopMetal2 at 1213.000 2395.000 um ...
+            fail top_layer: 52 nets above Metal5: clk on TopMetal2 at 1213.000 2395.000 um, rst_n on ...
+    PASS  coverage     3 of 3 items passed, 829 s
+    PASS  gatesim      22 of 22 items passed, 831 s
+    PASS  slack        57 of 57 items passed, 831 s
+    PASS  macros       11 of 11 items passed, 835 s
+    PASS  crossings    11 of 11 items passed, 836 s
+    PASS  corners      15 of 15 items passed, 836 s
+    PASS  power        5 of 5 items passed, 860 s
+    PASS  exceptions   3 of 3 items passed, 925 s
+    PASS  constrained  26 of 26 items passed, 926 s
+    PASS  clocks       27 of 27 items passed, 926 s
+    PASS  sdc          31 of 31 items passed, 926 s
+    PASS  rtl          7 of 7 items passed, 940 s
+    PASS  ir           2 of 2 items passed, 987 s
+    PASS  mutants      2 of 2 items passed, 1081 s
     PASS  lvs          24 of 24 items passed, 2140 s
     PASS  drc          3 of 3 items passed, 4108 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
     N/A   record       19 figures were written to runs/signoff.csv, not compared
     figures: bench_flush_delay_cycles=28 bench_cycles_per_hit=2 bench_lost_hits=0
     bench_steady_from_ns=25981 bench_steady_to_ns=72078 synth_cells=33487 die_area_um2=5.85e+06
     core_area_um2=2.8781e+06 cell_area_um2=7.6358e+05 wire_length_um=2.7736e+06 power_mw=75.036
     period_ns=8.695 setup_slack_ns=0.64161 hold_slack_ns=0.084602 timed_endpoints=38160
     exceptions=17 excepted_endpoints=7577 max_delays_ns=8.695 multicycles=1
-    SIGNOFF OPEN hakodate_clu (not signed off): 28 passed; open: routing; not applicable:
-    frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN hakodate_clu (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
-Every figure equals full-08's, and runs/signoff.csv is the file that full-08 wrote.
+Every figure equals full-08's, and runs/signoff.csv is byte for byte the file that full-08
+wrote.
 
 Setup at slow: func and bist +0.642 ns (tx outputs +0.926 ns), shift +4.083 ns; at fast
 +1.170 ns (tx outputs). Hold: +0.167 ns at slow and +0.085 ns at fast in every mode (shift
@@ -182,10 +209,11 @@ By ``scripts/cell_growth.py`` on this build's stages (full-08's are the same)::
 
 The functional ECO added 288 hold cells (269 in release 1.0.2). The four trimmed SRAMs clock
 later than before, and their input pins lose the same amount of hold margin: the worst hold
-endpoint at slow is now an input of sums_ram (+0.167 ns, +0.248 ns in release 1.0.2). Hold
-cells on SRAM inputs rose by 15; that the trim caused all of them was not measured apart
-(a build without the trim is release 1.0.2's, whose routing differs too). The 0.4 ns lead
-itself saves 285 (:doc:`../../doc/specification`, SRAM clock lead).
+endpoint at slow is now an input of sums_ram (+0.167 ns, +0.248 ns in release 1.0.2). The
+routed layout that the ECO starts from is byte for byte release 1.0.2's (see Router
+messages), so the trim is the only change to the ECO's input, and the 19 more hold cells,
+15 of them on SRAM inputs, are its cost. The 0.4 ns lead itself saves 285
+(:doc:`../../doc/specification`, SRAM clock lead).
 
 Router messages
 ---------------
@@ -194,8 +222,11 @@ The functional ECO log carries the same three open messages of the router's repa
 release 1.0.2 (excerpt in ``tools/logs/eco_func_release_1.0.3.log``): the coupling warning
 on the spi_cs_n bond-pad net at 0.71 of the supply, two nets into the SRAMs sharpened by the
 repair, and 19 output ports without a slew limit, the slowest tx_data[5] at 3.411 ns.
-They were not probed again on this layout; their readings on release 1.0.2 are in
-:doc:`full-07` and hold for the parts of the layout that the trim did not touch.
+The routed layout ahead of the ECO is byte for byte full-07's (the trim is the ECO's first
+step, and nothing before it changed), so ``make sharp-edges-probe``, which starts from that
+database, reads what it read in full-07: its two nets and their figures are in
+:doc:`full-07`. It was not run again, and neither was ``make clear-noise-probe``; the
+spi_cs_n bond-pad net and its pad are the same in both layouts.
 
 The release run
 ---------------
@@ -206,16 +237,47 @@ same checkout (``--out build/signoff/release``).
 It took 30 minutes (16:52 to 17:22 UTC, beside the kit deck's extra rules on one core),
 passed 29 checks, the lock and the record among them, and failed one::
 
+    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 13 s
+    PASS  structure    6 of 6 items passed, 39 s
+    PASS  equiv        6 of 6 items passed, 115 s
+    PASS  bench        16 of 16 items passed, 144 s
+    PASS  crossings    11 of 11 items passed, 188 s
+    PASS  antenna      1 of 1 items passed, 207 s
+    PASS  placement    3 of 3 items passed, 370 s
+    PASS  grid         11 of 11 items passed, 534 s
+    PASS  coverage     3 of 3 items passed, 587 s
     FAIL  routing      5 of 6 items passed, 597 s
-          fail top_layer: 52 nets above Metal5: clk on TopMetal2 at 1213.000 2395.000 um ...
+            fail top_layer: 52 nets above Metal5: clk on TopMetal2 at 1213.000 2395.000 um, rst_n on ...
+    PASS  power        5 of 5 items passed, 626 s
+    PASS  parasitics   3 of 3 items passed, 629 s
+    PASS  electrical   28 of 28 items passed, 630 s
+    PASS  corners      15 of 15 items passed, 633 s
+    PASS  slack        57 of 57 items passed, 633 s
+    PASS  rtl          7 of 7 items passed, 692 s
+    PASS  macros       11 of 11 items passed, 840 s
+    PASS  constrained  26 of 26 items passed, 928 s
+    PASS  exceptions   3 of 3 items passed, 929 s
+    PASS  clocks       27 of 27 items passed, 929 s
+    PASS  sdc          31 of 31 items passed, 929 s
+    PASS  gatesim      22 of 22 items passed, 982 s
+    PASS  ir           2 of 2 items passed, 1054 s
+    PASS  mutants      2 of 2 items passed, 1212 s
     PASS  lvs          24 of 24 items passed, 1724 s
     PASS  drc          3 of 3 items passed, 1811 s
-          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
     PASS  record       21 of 21 items passed, 0 s
-    figures: ... power_mw=75.036 period_ns=8.695 setup_slack_ns=0.64161 hold_slack_ns=0.084602 ...
-    SIGNOFF FAIL hakodate_clu (not signed off): 29 passed; failed: routing; not applicable:
-    frozen, rebuilt, levels, faults
+    figures: bench_flush_delay_cycles=28 bench_cycles_per_hit=2 bench_lost_hits=0
+    bench_steady_from_ns=25981 bench_steady_to_ns=72078 synth_cells=33487 die_area_um2=5.85e+06
+    core_area_um2=2.8781e+06 cell_area_um2=7.6358e+05 wire_length_um=2.7736e+06 power_mw=75.036
+    period_ns=8.695 setup_slack_ns=0.64161 hold_slack_ns=0.084602 timed_endpoints=38160
+    exceptions=17 excepted_endpoints=7577 max_delays_ns=8.695 multicycles=1
+    SIGNOFF FAIL hakodate_clu (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
 
 A release admits no pending row, so the ``tool:`` row of the layer check counts as a failure
 there. runs/signoff.csv is the file that the build's ``--record`` wrote, committed
@@ -237,6 +299,14 @@ The extra rule set, on one core in the deck's deep mode, had not finished at the
 first recorded this run: by 17:11 UTC it had printed 72 rules, every one with 0 markers. On
 release 1.0.2's GDS the same set took 17,969 s and found only the 4 deep-mode M2.c1 markers
 inside the kit's 2P SRAM cell (:doc:`full-07`).
+
+CI
+--
+
+``make ci`` (through ``.ci/run``) ran in a fresh clone of d9ebd5a, which holds this record's
+first version, with an empty HOME: 25 passed, 0 failed, in 14 minutes on thirteen cores
+beside the kit deck's extra rules. The clone stood outside the work area, so its lock
+check read N/A.
 
 The layer check, again
 ----------------------
