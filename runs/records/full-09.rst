@@ -295,8 +295,18 @@ The tables, in eight parts, took 2,850 s and found only the 2,048 allowed marker
     allowed  metal1_pin_Offgrid       2048 in RM_IHPSG13_1P_64x64_c2_bm_bist       first at (1933.57, 1777.08) in RM_IHPSG13_1P_BLDRV
     1 reports, 1 rule and cell pairs with markers, 0 not allowed
 
-The extra rule set, on one core in the deck's deep mode, had not finished at the commit that
-first recorded this run: by 17:11 UTC it had printed 72 rules, every one with 0 markers. On
+The extra rule set, on one core in the deck's deep mode, had not finished at the last commit
+of this record: by 19:37 UTC (280 minutes) it had printed 226 rule lines, every one with 0
+markers but one::
+
+    2026-12-24 18:17:30 Rule M2.c1: 4 error(s)
+
+and was in the latch-up rules, which were the last long ones on release 1.0.2's GDS (54
+minutes from LU.c1 to the end there). The markers' places are written only when the run
+ends, so it is not shown here that these four are the ones inside the kit's row decoder;
+the count and the rule are those of release 1.0.2's run, whose SRAMs and their places this
+layout shares. ``make kit-drc`` therefore has no verdict on this GDS at this commit and
+stays open. On
 release 1.0.2's GDS the same set took 17,969 s and found only the 4 deep-mode M2.c1 markers
 inside the kit's 2P SRAM cell (:doc:`full-07`).
 
