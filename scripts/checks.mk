@@ -78,6 +78,7 @@ KIT_DRC_ALLOWED = metal1_pin_Offgrid:RM_IHPSG13_1P_64x64_c2_bm_bist
 KIT_DRC_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 KIT_DRC_PARTS = 8
 KIT_DRC_EXTRA_MODE = deep
+KIT_DRC_THREADS = 1
 KIT_DRC_EXTRA_DIR = $(KIT_DRC_DIR)/extra_$(KIT_DRC_EXTRA_MODE)
 KIT_DRC_SWITCHES = -rd drc_json_default=$(KIT_DRC_DECKS)/rule_decks/sg13g2_tech_default.json \
   -rd drc_json=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json \
@@ -100,7 +101,7 @@ kit-drc-extra: $(FINAL_GDS)
 	rm -rf $(KIT_DRC_EXTRA_DIR) && mkdir -p $(KIT_DRC_EXTRA_DIR)
 	sha256sum $(FINAL_GDS) > $(KIT_DRC_EXTRA_DIR)/input.sha256
 	echo "start" | $(STAMP_LINES) > $(KIT_DRC_EXTRA_DIR)/rules.log
-	script -qfec "klayout -b -rm $(abspath scripts/stdout_sync.rb) -r $(KIT_DRC_DECKS)/rule_decks/sg13g2_maximal.drc -rd threads=1 \
+	script -qfec "klayout -b -rm $(abspath scripts/stdout_sync.rb) -r $(KIT_DRC_DECKS)/rule_decks/sg13g2_maximal.drc -rd threads=$(KIT_DRC_THREADS) \
 	  -rd run_mode=$(KIT_DRC_EXTRA_MODE) $(KIT_DRC_SWITCHES) -rd input=$(abspath $(FINAL_GDS)) \
 	  -rd report=$(abspath $(KIT_DRC_EXTRA_DIR))/sg13g2_maximal.lyrdb \
 	  -rd log=$(abspath $(KIT_DRC_EXTRA_DIR))/sg13g2_maximal.log" /dev/null | $(STAMP_LINES) >> $(KIT_DRC_EXTRA_DIR)/rules.log
