@@ -257,7 +257,7 @@ as a block hand-off, and RV-14 to RV-17 from reading release 1.0.1 the same way.
      - serious
      - The kit deck's extra rule set found 4 M2.c1 markers on the release 1.0.1 GDS, which the project's summary placed in the seal ring at the die's corner (first at 9.99, 5.14 um), and their cause was not traced.
      - The markers lie inside the kit's 2P SRAM cell, in its row decoder RM_IHPSG13_2P_ROWDEC7. The deck's deep mode keeps each marker in its own cell's coordinates, and the summary read those as die coordinates; it now carries each marker up through its cell's reference. Small cases with the deck unchanged: the kit's seal ring alone at the die's size, and the four 340 um die corners of the merged GDS with the pad corner cells and the fill, are clean; on the merged GDS cut down to Metal2, Via1, the SRAM marker and EdgeSeal, deep mode finds 3 M2.c1 markers in the row decoder and flat mode none. No project geometry is involved, so the seal step is unchanged, and ``make kit-drc`` stays open on the deep-mode markers inside the kit's cell.
-     - ``make seal-ring-drc``, ``make seal-corner-drc``, ``make seal-corner-drc-bad``, ``make kit-drc-m2-modes``, ``make kit-drc-m2-modes-bad``, ``make kit-drc-summary-cell``, ``make kit-drc``; run full-07
+     - ``make seal-ring-drc``, ``make seal-corner-drc``, ``make seal-corner-drc-bad``, ``make kit-drc-m2-modes``, ``make kit-drc-m2-modes-bad``, ``make kit-drc-summary-cell``, ``make kit-drc``; runs full-07 and full-09
    * - RV-15
      - moderate
      - 256 hold cells delayed scan data (full-06), because the chains were ordered by placement before the clock tree: about 1,100 shift hops ran from an early-clocked flop into one clocked more than 20 ps later.

@@ -367,7 +367,7 @@ hold as shipped.
      - where the kit's bond pad meets its I/O cell, noted and not counted by the sign-off
 
    * - M2.c1
-     - 4 (``make kit-drc`` on the release 1.0.2 layout, run full-07, extra rule set in deep mode)
+     - 4 (``make kit-drc`` on the release 1.0.2 and 1.0.3 layouts, runs full-07 and full-09, extra rule set in deep mode)
      - inside RM_IHPSG13_2P_ROWDEC7, the row decoder of the kit's 2P SRAM (RM_IHPSG13_2P_512x32_c2_bm_bist), where a via pair is drawn twice at one place by two of the kit's cells; the same rules in flat mode find none there (``make kit-drc-m2-modes``), so they are not allowed by name and ``make kit-drc`` stays open on them
 
 The extra rule set runs on one core in the deck's deep mode, about five hours on this

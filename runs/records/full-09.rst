@@ -288,27 +288,47 @@ releases 1.0 to 1.0.2.
 Kit DRC
 -------
 
-``make kit-drc``'s two parts ran on the GDS of full-08, which is this build's layout (see
-above), started apart (the make targets kit-drc-tables and kit-drc-extra, at 14:57 UTC).
-The tables, in eight parts, took 2,850 s and found only the 2,048 allowed markers::
+``make kit-drc`` ran twice on this layout. The first run took the GDS of full-08, which is
+this build's layout (see above), with its two parts started apart (the make targets
+kit-drc-tables and kit-drc-extra, at 14:57 UTC). The tables, in eight parts, took 2,850 s
+and found only the 2,048 allowed markers. Its extra rule set, on one core in the deck's deep
+mode, printed 230 of its 284 rule lines by 20:46 UTC, every one with 0 markers but one::
+
+    2026-12-24 18:17:30 Rule M2.c1: 4 error(s)
+
+and was then stopped with the machine, in the metal slit rules, which came in the last three
+minutes of the run on release 1.0.2's GDS. The markers' places are written only when the run ends, so that run gives no verdict.
+
+The second run is ``make kit-drc`` in the clean checkout of full-09, on this build's own
+GDS, started at 21:07 UTC. Its tables took 3,675 s beside the extra rule set and a CI run,
+and found again only the allowed markers::
 
     allowed  metal1_pin_Offgrid       2048 in RM_IHPSG13_1P_64x64_c2_bm_bist       first at (1933.57, 1777.08) in RM_IHPSG13_1P_BLDRV
     1 reports, 1 rule and cell pairs with markers, 0 not allowed
 
-The extra rule set, on one core in the deck's deep mode, had not finished at the last commit
-of this record: by 19:37 UTC (280 minutes) it had printed 226 rule lines, every one with 0
-markers but one::
+The extra rule set of this run ran twice side by side from 21:07 UTC: as the make target
+kit-drc-extra does, on one thread, and with ``KIT_DRC_THREADS=4`` and ``KIT_DRC_DIR`` set to
+``build/checks/kit_drc_t4``. The deck in deep mode kept to about one core on four threads
+too (109% of a core). The four-thread run ended first, after 19,220 s, with the same
+rule lines as release 1.0.2's run and only one of them above 0::
 
-    2026-12-24 18:17:30 Rule M2.c1: 4 error(s)
+    2026-12-25 00:23:08 Rule M2.c1: 4 error(s)
+    2026-12-25 02:28:18 Number of DRC errors for maximum rule set: 4
 
-and was in the latch-up rules, which were the last long ones on release 1.0.2's GDS (54
-minutes from LU.c1 to the end there). The markers' places are written only when the run
-ends, so it is not shown here that these four are the ones inside the kit's row decoder;
-the count and the rule are those of release 1.0.2's run, whose SRAMs and their places this
-layout shares. ``make kit-drc`` therefore has no verdict on this GDS at this commit and
-stays open. On
-release 1.0.2's GDS the same set took 17,969 s and found only the 4 deep-mode M2.c1 markers
-inside the kit's 2P SRAM cell (:doc:`full-07`).
+``make kit-drc-summary KIT_DRC_EXTRA_DIR=build/checks/kit_drc_t4/extra_deep`` on both parts::
+
+    extra rules: 284 of 272 rules printed, 4 markers, finished after 320.4 min
+    extra rule M2.c1                       4 markers
+    FAIL     M2.c1                       4 in RM_IHPSG13_2P_512x32_c2_bm_bist      first at (742.75, 1324.03) in RM_IHPSG13_2P_ROWDEC7
+    allowed  metal1_pin_Offgrid       2048 in RM_IHPSG13_1P_64x64_c2_bm_bist       first at (1933.57, 1777.08) in RM_IHPSG13_1P_BLDRV
+    2 reports, 2 rule and cell pairs with markers, 1 not allowed
+
+These are the 4 markers inside the kit's 2P SRAM row decoder that release 1.0.2's run found,
+at the same place, and that the same deck in flat mode does not find (:doc:`full-07`). No
+other rule marks anything, so ``make kit-drc`` fails only on them and stays open for the
+reason that the README's open row gives. The one-thread run was still in the latch-up rules,
+with 226 rule lines and the same M2.c1 line as the only one above 0, when this record was
+last written.
 
 CI
 --
@@ -316,11 +336,16 @@ CI
 ``make ci`` (through ``.ci/run``) ran in a fresh clone of d9ebd5a, which holds this record's
 first version, with an empty HOME: 25 passed, 0 failed, in 14 minutes on thirteen cores
 beside the kit deck's extra rules. The clone stood outside the work area, so its lock
-check read N/A.
+check read N/A. It ran again, the same way, in a fresh clone of 15361c2: 25 passed, 0 failed.
 
 The layer check, again
 ----------------------
 
 The routing group's layer check was run alone again with signoff 1.6d on the full-08 build
 (``--only routing``, 302 s): the same 52 bond-pad ports on TopMetal2, so the ``tool:`` row
-stands and ``make check-signal-layers`` stays in its place.
+stands and ``make check-signal-layers`` stays in its place. It was run alone once more on this
+build's own results in its clean checkout (``--only routing``, 1,003 s beside the kit deck's
+run), with the same result::
+
+    OPEN  routing      5 of 6 items passed, 1003 s
+            fail top_layer: 52 nets above Metal5: clk on TopMetal2 at 1213.000 2395.000 um, rst_n on TopMetal2 at 1298.000 2395.000 um, ...
