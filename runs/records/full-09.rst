@@ -336,7 +336,7 @@ CI
 ``make ci`` (through ``.ci/run``) ran in a fresh clone of d9ebd5a, which holds this record's
 first version, with an empty HOME: 25 passed, 0 failed, in 14 minutes on thirteen cores
 beside the kit deck's extra rules. The clone stood outside the work area, so its lock
-check read N/A. It ran again, the same way, in a fresh clone of 15361c2: 25 passed, 0 failed.
+check read N/A. It ran again, the same way, in fresh clones of 15361c2 and of e48b8d7, which gives the kit deck's end result above: 25 passed, 0 failed, each time.
 
 The layer check, again
 ----------------------
