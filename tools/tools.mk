@@ -29,10 +29,12 @@ EQ_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.l
 
 # The pads are given as plain buffers, because the checker takes the Liberty pads for boxes,
 # and scan_en and test_mode would then not reach the scan flops and muxes as constants.
+EQ_DB ?= $(PLACED_ODB)
+EQ_DEPENDS ?= $(PLACED_DEF)
 .PHONY: equivalence
-equivalence: $(PLACED_DEF)
+equivalence: $(EQ_DEPENDS)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	FLOW_DB=$(PLACED_ODB) FLOW_NETLIST=$(EQ_DIR)/in/placed.v $(OPENROAD_EXE) -exit -no_init flow/write_netlist.tcl \
+	FLOW_DB=$(EQ_DB) FLOW_NETLIST=$(EQ_DIR)/in/placed.v $(OPENROAD_EXE) -exit -no_init flow/write_netlist.tcl \
 	  > $(EQ_DIR)/write_netlist.log 2>&1
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS) $(EQ_IO_LIB)) -o $(EQ_DIR)/in/ref.v \
