@@ -294,7 +294,7 @@ BIST with both soft resets set, and 0x00F0 when the chip is idle and out of rese
      - hits whose bucket already held 64
    * - 5
      - WINDOW_OVERFLOW_DROPS
-     - hits beyond the window while the oldest bucket waited for release
+     - hits beyond the window while its first bucket was releasable
    * - 6
      - JUMPS
      - window moves by a hit 512 or more ticks ahead

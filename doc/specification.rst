@@ -118,11 +118,16 @@ Time sorter
 
 Time is a 20-bit count that wraps. A bucket holds the hits of 16 ticks. The sorter keeps,
 for each of its 32 buckets, a hit count and a tag (time[19:4]), and three pointers: the
-head H (the oldest bucket not yet released), the drain count D and the active base A = H + D
-(mod 32). Buckets from H to A - 1 form the drain region, which is released unconditionally.
-Buckets from A onwards form the active window, whose first bucket starts at tick R x 16.
+head H (the oldest bucket not yet released), the drain count D (0 to 32) and the active base
+A = H + D (mod 32). H moves on when a bucket's release starts, so a bucket under readout
+belongs to neither region. Buckets from H to A - 1 form the drain region, which is released
+unconditionally. Buckets from A onwards form the active window, whose first bucket starts at
+tick R x 16. The window has room for 32 - D buckets, less one while a bucket is being read
+out. N is the largest offset k of a hit filed since the window was set.
 
-A hit at time t with bucket T = t[19:4] is classified by d = (t - 16 R) mod 2^20 and k = d / 16:
+Hits are classified one at a time in arrival order, and none in a cycle in which a release
+starts. A hit that waits holds back every later hit. A hit at time t with bucket
+T = t[19:4] is classified by d = (t - 16 R) mod 2^20 and k = d / 16:
 
 .. list-table::
    :header-rows: 1
@@ -131,19 +136,41 @@ A hit at time t with bucket T = t[19:4] is classified by d = (t - 16 R) mod 2^20
      - Outcome
    * - d >= 2^19
      - late: dropped and counted
-   * - k < 32 - D, less one while a bucket is being read out
+   * - k below the room
      - filed in bucket A + k at its next slot, or dropped and counted if the bucket holds 64 hits
-   * - 32 - D <= k < 32
+   * - room <= k < 32
      - filing waits until the drain region has released enough buckets
-   * - 512 <= d < 2^19 while the head bucket is releasable and waiting for the release path
+   * - 512 <= d < 2^19 while N > delay
      - window overflow: dropped and counted
-   * - 512 <= d < 2^19 otherwise
-     - jump: the active buckets join the drain region, R = T - delay, the jump is counted, and the hit is filed
+   * - 512 <= d < 2^19 while N <= delay or nothing is filed
+     - jump: buckets R to R + N join the drain region, R = T - min(delay, 31 - delay), N is cleared, and the jump is counted; the hit is then classified again in the new window
 
 The first hit after a reset or a flush sets R = T - delay, where delay is the
 RELEASE_DELAY register in buckets. Hits up to delay buckets earlier than the first one are
 therefore still filed. A readout board sends the hits of one event out of order, and
 without this margin the earlier hits of the first event of every burst would be dropped.
+
+A jump keeps the same margin up to a delay of 15 buckets, and 31 - delay buckets above it,
+so the new window always starts after the last drained bucket. A jump is taken only while
+N <= delay, whatever the drain region holds, because the hit is otherwise a window overflow.
+The drained buckets then end at R + delay or earlier, while the jump's hit lies at R + 32 or
+later, and the new window starts at R + delay + 1 or later. Released bucket times
+(time[19:4], modulo the wrap) therefore never step back between two flush markers. Within a
+bucket, hits leave in arrival order, so the fine time can step back by up to 15 ticks. A hit
+that arrives after the jump with a time before the new window is late: it is dropped and
+counted in LATE_DROPS, and the release stream holds no record of it. The jump's own hit
+follows the room rule in the new window. It can wait until drained buckets have left, which
+it always does with a delay of 16 or more when N = delay. JUMPS counts the event, and the hit
+itself is then filed or counted once like any other.
+
+Release 1.0.3 sets R = T - delay at a jump as well. With a delay of 17 buckets or more, its
+new window can start inside the drained buckets' times, and a hit filed there is released
+after the drained buckets, up to 2 x delay - 32 buckets back in time (review finding LF-6).
+
+An active bucket can be released only if N can exceed delay, and N is below the room. With a
+delay of 31 no active bucket is ever released by time, and with 30 only while D = 0 and no
+bucket is being read out. The window then moves only by jumps and flushes, and hits of a
+steady stream can be dropped as late. RELEASE_DELAY should therefore stay at 28 or below.
 
 An active bucket is released when the newest filed hit lies at least delay buckets beyond
 its end. The drain region is released first, bucket by bucket, and an empty bucket is
@@ -151,10 +178,11 @@ passed in one cycle. Released hits leave in slot order, which is arrival order, 
 four-hit release buffer that feeds the cluster pipeline at up to one hit every two cycles.
 Each released hit carries its full time, {tag, fine time}.
 
-A flush moves every active bucket into the drain region, clears the window, and puts a
-flush marker into the release stream behind the last hit of the drained buckets, including
-a bucket whose readout is in progress. No release starts while a marker is due, so no later
-hit can pass it. Filing goes on during a flush, and the next hit sets R again. A flush is
+A flush moves the active buckets R to R + N into the drain region, clears the window, and
+puts a flush marker into the release stream behind the last hit of the drained buckets,
+including a bucket whose readout is in progress. The marker counts only the buckets that
+its flush drained, and no release starts while it is due, so no later hit can pass it.
+Buckets that a jump drains after the flush are released behind the marker. Filing goes on during a flush, and the next hit sets R again. A flush is
 started by the COMMAND register or by the link FIFO staying empty for IDLE_FLUSH x 16 clk
 cycles after at least one hit has been filed since the last flush. A hit that waits for
 room across a flush is filed in the new window and counts towards the next idle flush. A
