@@ -13,6 +13,7 @@ include tools/xprop.mk
 include tools/scan.mk
 include scripts/checks.mk
 include model/model.mk
+include eco/eco.mk
 
 # libraries for the project's own timing reads
 CHECK_LIBS = $(SLOW_LIBS)
@@ -46,7 +47,7 @@ check-placed-bad: $(PLACED_DEF)
 	done
 
 # the landing checks; each step runs even when an earlier one failed, and the summary line counts them
-CI_STEPS = bench synth place check-placed check-placed-bad equivalence early check_floorplan check_floorplan_bad scan-chains-bad check-signal-layers-bad utilization-placed utilization-bad check-em-fault ir-report-fault bench-fault counter-rule counter-rule-fault clear-noise-log-bad check-ndr-spacing-bad pad-edge-table-bad kit-drc-summary-cell kit-drc-m2-modes-bad seal-corner-drc-bad gds-same-bad
+CI_STEPS = bench synth place check-placed check-placed-bad equivalence early check_floorplan check_floorplan_bad scan-chains-bad check-signal-layers-bad utilization-placed utilization-bad check-em-fault ir-report-fault bench-fault counter-rule counter-rule-fault clear-noise-log-bad check-ndr-spacing-bad pad-edge-table-bad kit-drc-summary-cell kit-drc-m2-modes-bad seal-corner-drc-bad gds-same-bad eco-bench gds-layer-diff-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -76,6 +77,10 @@ own-checks:
 	done; test $$failed -eq 0
 
 # the whole build to GDS and the hand-off views, the sign-off command, then the own scripts
+# release 1.0.3 first, then release 1.1's metal change on its final database
 signoff: final handoff
 	-$(MAKE) --no-print-directory signoff-run
-	$(MAKE) --no-print-directory own-checks
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
