@@ -74,7 +74,7 @@ check-port-skew-fault:
 # runner gives it and each printed rule line stamped with the time, and its progress is reported
 # even if it has not finished. Recommended rules are left out.
 KIT_DRC_DIR = build/checks/kit_drc
-KIT_DRC_ALLOWED = metal1_pin_Offgrid:RM_IHPSG13_1P_64x64_c2_bm_bist
+KIT_DRC_ALLOWED = metal1_pin_Offgrid:RM_IHPSG13_1P_64x64_c2_bm_bist M2.c1:RM_IHPSG13_2P_512x32_c2_bm_bist
 KIT_DRC_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 KIT_DRC_PARTS = 8
 KIT_DRC_EXTRA_MODE = deep
@@ -234,9 +234,46 @@ kit-drc-m2-modes-bad:
 # a deep-mode marker kept in a kit cell must be placed on the die through its cell's reference
 # and counted to the SRAM under it, not read in the cell's own coordinates
 kit-drc-summary-cell:
-	! python3 scripts/drc_summary.py tests/cases/kit_drc_cell tests/cases/kit_drc_cell/die.txt > $(CHECKS_BUILD)/kit_drc_cell.log
+	! python3 scripts/drc_summary.py tests/cases/kit_drc_cell tests/cases/kit_drc_cell/die.txt --places M2.c1 \
+	  > $(CHECKS_BUILD)/kit_drc_cell.log
 	grep '^FAIL *M2.c1 *1 in RM_IHPSG13_2P_512x32_c2_bm_bist *first at (762.25, 1885.37) in RM_IHPSG13_2P_ROWDEC7' \
 	  $(CHECKS_BUILD)/kit_drc_cell.log
+	grep '^place *M2.c1 *in RM_IHPSG13_2P_ROWDEC7:r0 (9.51, 5.14; 9.70, 5.33), on the top at (762.25, 1885.37)' \
+	  $(CHECKS_BUILD)/kit_drc_cell.log
+
+# The kit's 2P SRAM as shipped, alone and with itself as the top, through the extra rule set in
+# both modes, one core each. It reports every M2.c1 marker in the cell that holds it, to be set
+# beside the chip's. Markers do not fail it, but a run that did not end or a report that cannot
+# be read does. KIT_DRC_MACRO_LAYERS cuts the macro to those layers first.
+KIT_DRC_MACRO = RM_IHPSG13_2P_512x32_c2_bm_bist
+KIT_DRC_MACRO_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(KIT_DRC_MACRO).gds
+KIT_DRC_MACRO_DIR = $(KIT_DRC_DIR)/macro_2p
+KIT_DRC_MACRO_LAYERS =
+KIT_DRC_MACRO_INPUT = $(if $(KIT_DRC_MACRO_LAYERS),$(KIT_DRC_MACRO_DIR)/layers.gds,$(KIT_DRC_MACRO_GDS))
+.PHONY: kit-drc-macro kit-drc-macro-summary
+kit-drc-macro:
+	test -f $(KIT_DRC_MACRO_GDS) || { echo "FAIL $(KIT_DRC_MACRO_GDS) is missing"; exit 1; }
+	rm -rf $(KIT_DRC_MACRO_DIR) && mkdir -p $(KIT_DRC_MACRO_DIR)/deep $(KIT_DRC_MACRO_DIR)/flat
+	$(if $(KIT_DRC_MACRO_LAYERS),python3 scripts/gds_layers.py $(KIT_DRC_MACRO_GDS) $(KIT_DRC_MACRO_INPUT) --keep $(KIT_DRC_MACRO_LAYERS))
+	sha256sum $(KIT_DRC_MACRO_INPUT) > $(KIT_DRC_MACRO_DIR)/input.sha256
+	for mode in deep flat; do \
+	  klayout -b -rm $(abspath scripts/stdout_sync.rb) -r $(KIT_DRC_DECKS)/rule_decks/sg13g2_maximal.drc -rd threads=1 -rd run_mode=$$mode \
+	    $(subst topcell=hakodate_clu,topcell=$(KIT_DRC_MACRO),$(KIT_DRC_SWITCHES)) -rd input=$(abspath $(KIT_DRC_MACRO_INPUT)) \
+	    -rd report=$(abspath $(KIT_DRC_MACRO_DIR))/$$mode/sg13g2_maximal.lyrdb \
+	    -rd log=$(abspath $(KIT_DRC_MACRO_DIR))/$$mode/sg13g2_maximal.log > $(KIT_DRC_MACRO_DIR)/$$mode/run.out 2>&1 & \
+	done; wait
+	$(MAKE) --no-print-directory kit-drc-macro-summary
+
+kit-drc-macro-summary:
+	@for mode in deep flat; do \
+	  run=$(KIT_DRC_MACRO_DIR)/$$mode; \
+	  python3 scripts/drc_summary.py $$run $(KIT_DRC_MACRO_INPUT) --places M2.c1 > $$run/summary.txt 2>&1; \
+	  grep -q '^[0-9]* reports, ' $$run/summary.txt || { cat $$run/summary.txt; echo "FAIL the $$mode report was not read"; exit 1; }; \
+	  line=$$(grep -h '^Rule M2.c1:' $$run/run.out); \
+	  test -n "$$line" || { echo "FAIL the $$mode run printed no M2.c1 line"; exit 1; }; \
+	  echo "$$mode: $$line, $$(grep -c '^place *M2.c1 ' $$run/summary.txt) in its report"; \
+	  grep -E '^(part|place|FAIL|allowed) ' $$run/summary.txt | sed -E "s/^(FAIL|allowed) +/markers /; s/^/$$mode: /"; \
+	done
 
 # the geometry comparison of two GDS files: equal shapes written at another time are the same
 # layout, and one shape moved by 5 nm must fail
@@ -258,3 +295,29 @@ seal-ring-drc:
 	  > $(SEAL_CORNER_DIR)_ring/seal.log 2>&1
 	$(SEAL_CORNER_DRC) --out $(SEAL_CORNER_DIR)_ring $(SEAL_CORNER_DIR)_ring/sealed.gds -- $(KIT_DRC_SWITCHES) \
 	  > $(SEAL_CORNER_DIR)_ring/summary.log 2>&1; status=$$?; cat $(SEAL_CORNER_DIR)_ring/summary.log; exit $$status
+
+# The same SRAM twice under one top, upright and mirrored as on the die, cut to Metal2, Via1 and
+# the SRAM marker: deep mode marks M2.c1 where the kit's row decoder and its DEC04 child draw
+# one via pair twice, and flat mode marks nothing. This is the evidence for the name in
+# KIT_DRC_ALLOWED, so the target fails unless deep mode finds markers there and flat mode none.
+KIT_DRC_PAIR_DIR = $(KIT_DRC_DIR)/macro_pair
+.PHONY: kit-drc-macro-pair
+kit-drc-macro-pair:
+	test -f $(KIT_DRC_MACRO_GDS) || { echo "FAIL $(KIT_DRC_MACRO_GDS) is missing"; exit 1; }
+	rm -rf $(KIT_DRC_PAIR_DIR) && mkdir -p $(KIT_DRC_PAIR_DIR)/deep $(KIT_DRC_PAIR_DIR)/flat
+	python3 scripts/kit_macro_pair.py $(KIT_DRC_MACRO_GDS) $(KIT_DRC_PAIR_DIR)/pair.gds --macro $(KIT_DRC_MACRO) \
+	  --top $(DESIGN) --keep 10/0 19/0 25/0
+	for mode in deep flat; do \
+	  klayout -b -r $(KIT_DRC_DECKS)/rule_decks/sg13g2_maximal.drc -rd threads=1 -rd run_mode=$$mode $(KIT_DRC_SWITCHES) \
+	    -rd input=$(abspath $(KIT_DRC_PAIR_DIR))/pair.gds -rd report=$(abspath $(KIT_DRC_PAIR_DIR))/$$mode/sg13g2_maximal.lyrdb \
+	    -rd log=$(abspath $(KIT_DRC_PAIR_DIR))/$$mode/sg13g2_maximal.log > $(KIT_DRC_PAIR_DIR)/$$mode/run.out 2>&1 & \
+	done; wait
+	for mode in deep flat; do \
+	  python3 scripts/drc_summary.py $(KIT_DRC_PAIR_DIR)/$$mode $(KIT_DRC_PAIR_DIR)/pair.gds --places M2.c1 \
+	    > $(KIT_DRC_PAIR_DIR)/$$mode/summary.txt 2>&1; \
+	  grep -q '^[0-9]* reports, ' $(KIT_DRC_PAIR_DIR)/$$mode/summary.txt || { echo "FAIL the $$mode report was not read"; exit 1; }; \
+	  echo "$$mode: $$(grep -h '^Rule M2.c1:' $(KIT_DRC_PAIR_DIR)/$$mode/run.out)"; \
+	  grep '^place *M2.c1 ' $(KIT_DRC_PAIR_DIR)/$$mode/summary.txt | sed "s/^/$$mode: /"; \
+	done
+	grep -q '^place *M2.c1 *in RM_IHPSG13_2P_ROWDEC7' $(KIT_DRC_PAIR_DIR)/deep/summary.txt
+	! grep -q '^place *M2.c1 ' $(KIT_DRC_PAIR_DIR)/flat/summary.txt

@@ -17,6 +17,7 @@ parser.add_argument("--allow", nargs="*", default=[],
                     help="RULE:MASTER pairs that stand as shipped inside a kit cell")
 parser.add_argument("--extra", help="folder of the extra rule set's own run (rules.log, its marker database)")
 parser.add_argument("--extra-deck", help="the extra rule set's deck, whose rules are counted")
+parser.add_argument("--places", metavar="RULE", help="list every marker of RULE in its own cell and on the top")
 arguments = parser.parse_args()
 
 reports = sorted(glob.glob(os.path.join(arguments.run_dir, "*.lyrdb")))
@@ -150,6 +151,7 @@ def to_die(point, cell, references, top_name, report):
 
 counts = collections.Counter()
 where = {}
+places = []
 for report in reports:
     try:
         root = ElementTree.parse(report).getroot()
@@ -168,6 +170,8 @@ for report in reports:
             sys.exit("FAIL %s: unread marker of %s: %s" % (report, rule, value[:80]))
         point = kdb.DPoint(float(numbers[0]), float(numbers[1]))
         cell = item.findtext("cell") or top_name
+        corners = [float(number) for number in numbers[:len(numbers) // 2 * 2]]
+        local = (min(corners[0::2]), min(corners[1::2]), max(corners[0::2]), max(corners[1::2]))
         deepest = None
         if cell.partition(":")[0] != top_name:
             point, path = to_die(point, cell, references, top_name, report)
@@ -176,6 +180,8 @@ for report in reports:
         counts[(rule, master)] += 1
         if (rule, master) not in where:
             where[(rule, master)] = (point, deepest or deepest_cell(point))
+        if rule == arguments.places:
+            places.append((rule, cell, local, point))
 
 allowed = set(arguments.allow)
 failed = 0
@@ -185,6 +191,9 @@ for (rule, master), count in sorted(counts.items()):
     point, deepest = where[(rule, master)]
     print("%-8s %-22s %6d in %-36s first at (%.2f, %.2f) in %s" % (verdict, rule, count, master, point.x, point.y,
                                                                      deepest))
+for rule, cell, local, point in places:
+    print("place    %-22s in %s (%.2f, %.2f; %.2f, %.2f), on the top at (%.2f, %.2f)"
+          % (rule, cell, *local, point.x, point.y))
 print("%d reports, %d rule and cell pairs with markers, %d not allowed" % (len(reports), len(counts), failed))
 if extra_failed:
     print("FAIL the extra rule set did not finish")
