@@ -153,6 +153,50 @@ gds-layer-diff-bad:
 # release 1.1 after release 1.0.3: the change, its views, the sign-off and the own checks
 eco-signoff: eco-synth
 	@status=0; \
-	for step in eco-gds eco-equivalence eco-layers eco-handoff eco-signoff-run eco-own-checks eco-model; do \
+	for step in eco-gds eco-equivalence eco-layers eco-handoff eco-signoff-run eco-paths eco-own-checks eco-model eco-case-frozen; do \
 	  echo "== $$step"; $(MAKE) --no-print-directory $$step || { status=1; echo "failed: $$step"; }; \
 	done; exit $$status
+
+# the new case on release 1.0.3's RTL with the patched bench and model: it must fail there
+ECO_BENCH_FROZEN = build/eco/bench_frozen
+ECO_BENCH_FILES = $(ECO_SRC)/model/clu_ref_pkg.sv $(addprefix $(ECO_SRC)/tb/,$(notdir $(sort $(wildcard tb/*.sv))))
+.PHONY: eco-case-frozen
+eco-case-frozen: eco-src
+	$(MAKE) --no-print-directory BENCH_BUILD=$(ECO_BENCH_FROZEN) BENCH_FILES="$(ECO_BENCH_FILES)" \
+	  $(ECO_BENCH_FROZEN)/verilator/Vhakodate_clu_tb
+	$(ECO_BENCH_FROZEN)/verilator/Vhakodate_clu_tb +test=jump_margin +period_ns=$(BENCH_PERIOD_NS) > $(ECO_BENCH_FROZEN)/jump_margin.log 2>&1; \
+	  grep -E '^ERROR' $(ECO_BENCH_FROZEN)/jump_margin.log | head -5; \
+	  grep -v '^- ' $(ECO_BENCH_FROZEN)/jump_margin.log | tail -1 | grep -qx 'BENCH FAIL'
+
+# the spare table of release 1.1, with the nets of the spares that the change uses
+.PHONY: eco-spare-table
+eco-spare-table:
+	python3 scripts/spare_report.py $(ECO_FINAL_DEF) -o doc/spare_cells.rst
+
+# the changed paths' slack at slow and fast on the sign-off's parasitics of the changed layout
+.PHONY: eco-paths
+eco-paths:
+	@mkdir -p $(ECO_CHECKS)/eco_paths
+	@for corner in slow fast; do \
+	  spef=$$(ls $(ECO_SIGNOFF_OUT)/parasitics/$$corner*.spef 2>/dev/null | head -1); \
+	  test -n "$$spef" || { echo "FAIL no $$corner parasitics in $(ECO_SIGNOFF_OUT)/parasitics"; exit 1; }; \
+	  libs="$(SLOW_LIBS)"; test $$corner = fast && libs="$(FAST_LIBS)"; \
+	  CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_DB=$(ECO_FINAL)/$(DESIGN).odb CHECK_SDC=constraints/func.sdc \
+	  CHECK_SPEF=$$spef $(OPENROAD_EXE) -exit -no_init -threads 2 scripts/eco_paths.tcl > $(ECO_CHECKS)/eco_paths/$$corner.log 2>&1 \
+	    || { grep -E 'FAIL|Error' $(ECO_CHECKS)/eco_paths/$$corner.log; exit 1; }; \
+	  grep -E '^(slow|fast) ' $(ECO_CHECKS)/eco_paths/$$corner.log; \
+	done
+
+# the pictures of release 1.1's final layout
+.PHONY: eco-pictures
+eco-pictures:
+	$(MAKE) --no-print-directory picture layout_picture FINAL_DEF=$(ECO_FINAL_DEF) \
+	  -o $(ECO_FINAL_DEF) -W $(ECO_FINAL_DEF)
+
+# the sorter's corner of release 1.1 with only the reconnected nets' wires
+ECO_PICTURE = doc/images/eco_sorter.png
+.PHONY: eco-picture-zoom
+eco-picture-zoom:
+	FLOW_DEF=$(ECO_FINAL_DEF) FLOW_PATCH=eco/metal_patch.tsv SRAM_LEF_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 QT_QPA_PLATFORM=offscreen FLOW_IMAGE=$(ECO_PICTURE) \
+	  openroad -no_init -exit flow/eco_picture.tcl > $(ECO_FLOW)/eco_picture.log 2>&1
