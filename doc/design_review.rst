@@ -7,7 +7,10 @@ The plan was changed for every finding, and the change is part of :doc:`specific
 A second review of the plan added the cases SR-1 to SR-6. Findings made later, by the
 protocol models or during implementation, follow as LF rows. The RV rows come from reading the
 layout and the sign-off configuration of run full-02; RV-9 to RV-13 from reading release 1.0
-as a block hand-off, and RV-14 to RV-17 from reading release 1.0.1 the same way.
+as a block hand-off, and RV-14 to RV-17 from reading release 1.0.1 the same way. RV-18 to RV-23
+come from a review of release 1.1's jump rule by a reviewer who had only the specification and
+the rule, RV-24 from running the bench on the patched RTL, and RV-25 from the kit deck's small
+cases.
 
 .. list-table::
    :header-rows: 1
@@ -150,9 +153,9 @@ as a block hand-off, and RV-14 to RV-17 from reading release 1.0.1 the same way.
      - bench run ``sorter``: window overflow while the release waits
    * - LF-6
      - moderate
-     - After a jump with a release delay of two or more buckets, the new window can start inside the times of the drained buckets, so released times step back by up to the delay.
-     - None yet. It can only split a cluster that straddles the jump.
-     - not covered; the sorter model runs with a delay of one bucket
+     - After a jump, the new window starts at T - delay, which with a delay of 17 buckets or more can lie inside the times of the buckets that the jump drained, so a hit filed there is released after them, up to 2 x delay - 32 buckets back. With a delay of 20, a first hit in bucket 0x1000, a jump to 0x100c and a hit in 0x0ffb, release 1.0.3 sends the 0x0ffb record after the 0x1000 one and counts no late drop. Release 1.0.3 still has this fault.
+     - Release 1.1: at a jump R = T - min(delay, 31 - delay), so the new window starts after the last drained bucket, and a hit before it is late and counted. Up to a delay of 15 nothing changes. A metal-only change on the spares (doc/integration.rst, Release 1.1).
+     - ``make eco-model`` (4 buckets with a delay of 3 and 3 buckets with a delay of 2: the old rule steps back, the new one does not; with 4 buckets and a delay of 2 neither does, because the fault needs a delay above half the window); bench run ``jump_margin``, which fails on release 1.0.3's RTL (``make eco-case-frozen``); run full-10
    * - LF-7
      - moderate
      - Placement: the oldest-entry compare of a full bank missed the clock by 1.47 ns, through the bank read mux and a 20-bit compare.
@@ -273,6 +276,46 @@ as a block hand-off, and RV-14 to RV-17 from reading release 1.0.1 the same way.
      - The router's open messages were not explained: what the spi_cs_n bond-pad net couples to, which nets the repair finds "into or over blocks that need sharper edges", and the outputs' 3.4 ns edges at the 10 pF board load.
      - The extraction that the repair reads couples the bond-pad net to no net at all (0.000 of 1,619.9 fF), which the pending row now says. The sharper-edges nets are SRAM input nets, which the ECO's own repair buffers or resizes in the same step, so none is left in the layout. In full-07 they are two, into the sorter SRAMs' A_BIST_MEN (0.325 ns before the repair) and A_DIN[30] pins (0.276 ns), each given a buffer ahead of the macro; the repair prints no limit, and three BIST_EN nets with slower edges (0.40 to 0.48 ns) are not among them, so the rule is not a slew limit alone. The integration notes give each output's edge rate at 10 pF at every corner and weigh the 16 mA pad against the output budget and the switching noise.
      - ``make clear-noise-probe``, ``make sharp-edges-probe``, ``make pad-edge-table``, ``make pad-edge-table-bad``; run full-07
+   * - RV-18
+     - serious
+     - The overflow row read "while the head bucket is releasable". With the drain region not empty, the head is a drained bucket, so a hit 32 buckets ahead could be read as a jump while N > delay. A delay of 15, hits at 100 and 99, a jump at 132, bucket 99 under readout and 100 still drained, a hit at 145 and then one at 149 gave a second jump to 134 and a later hit at 135 released after 145, with the new rule too. The sorter model had the same reading (its overflow test asked for an empty drain region).
+     - The RTL already tests N > delay whatever the drain region holds, which the specification now states. The sorter model's overflow test follows the RTL in release 1.1's model, and a far hit waits while a release can start, as the RTL holds off classification in that cycle.
+     - ``make eco-model``; run full-10
+   * - RV-19
+     - moderate
+     - The specification did not say where a flush marker stands against buckets that a jump drains after the flush. With a delay of 4, hits at 200 to 204, a flush, a time source restarting at 10 and a jump at 40, bucket 10 could be read as released ahead of the marker.
+     - The marker counts only the buckets that its flush drained (the RTL loads its count at the flush and lowers it only by drained-bucket releases), so later drained buckets leave behind it. The specification says so.
+     - reading of the RTL's flush count; the sorter model checks the marker against hits filed before the flush only
+   * - RV-20
+     - moderate
+     - Which buckets a jump drains was not stated, nor that the jump's hit follows the room rule in the new window and can wait. The wait row read 32 - D <= k, which left k = 31 - D without an outcome while a bucket is read out.
+     - Buckets R to R + N join the drain region at a jump or flush, D runs from 0 to 32, the room is 32 - D less one during a readout, and the wait row reads room <= k < 32. With a delay of 16 or more and N = delay the jump's hit always waits for a drained bucket to leave.
+     - bench run ``sorter``: a jump with 20 buckets held, and the FIFO overflow that follows (RV-24)
+   * - RV-21
+     - minor
+     - "Released times never step back" held only for bucket times, modulo the wrap, "the newest filed hit" could be read as the latest to arrive, and the counters' rule did not say how a jump's hit counts.
+     - The specification speaks of bucket times (time[19:4]), defines N as the largest offset filed since the window was set, says that H moves on when a release starts and that a waiting hit holds back later hits, and that JUMPS counts events while the jump's hit is filed or counted once like any other.
+     - bench run ``jump_margin``: records leave in bucket order
+   * - RV-22
+     - moderate
+     - With a delay of 31 no active bucket can ever be released by time, because N stays below the room, and with 30 only while the drain region is empty and no bucket is read out. The window then moves by jumps and flushes alone, and a steady stream loses hits as late drops.
+     - Not changed: RELEASE_DELAY takes 0 to 31 in release 1.0.3 and a metal-only change cannot narrow a register field cheaply. The specification tells users to stay at 28 or below.
+     - not covered by a bench run
+   * - RV-23
+     - minor
+     - The jump rule gives up margin whenever the delay exceeds 15, even after a long gap: with a delay of 20 and a jump 100 buckets ahead, hits 12 to 20 buckets before the jump's hit are late although no drained bucket is that recent.
+     - Not taken. R = T - min(delay, T - R - N - 1) keeps the whole margin but needs a 16-bit compare and a second subtractor, about 80 gates in more than six levels, and the spares have no adder or XOR cell. The rule taken costs 10 spare cells.
+     - not covered
+   * - RV-24
+     - minor
+     - Under the new rule the bench's FIFO overflow step (sorter run, delay 20) no longer lost any hit: the jump's hit is filed at offset 11 after one drained bucket instead of waiting for about ten, so the FIFO never filled and the step tested nothing while it passed.
+     - The step first puts 48 hits into the held bucket, so the drain takes long enough to overflow the FIFO again (5 of 15 hits lost and counted), and it fails if no hit is lost. This is the only existing case whose outcome the new rule changes.
+     - bench run ``sorter`` on the patched RTL
+   * - RV-25
+     - moderate
+     - ``make kit-drc`` failed on 4 M2.c1 markers of the extra rule set in deep mode inside RM_IHPSG13_2P_ROWDEC7 of the kit's 2P SRAM (releases 1.0.2 and 1.0.3), and the case of the SRAM alone was missing.
+     - The SRAM alone, as shipped, is clean through the whole extra rule set in deep and in flat mode (617 s and 1,195 s). Placed twice under one top, upright and mirrored as on the die, with nothing of the project's and cut to Metal2, Via1 and the SRAM marker, it gets 6 M2.c1 markers in deep mode at the via pair that the row decoder and its RM_IHPSG13_2P_DEC04 child both place, and none in flat mode. The merge joins 36 same-named cells of the two kit SRAMs, which hold the same shapes and do not reach the markers. The markers are therefore the kit's, in the deck's deep mode, and M2.c1 is allowed by name for that SRAM.
+     - ``make kit-drc-macro``, ``make kit-drc-macro-pair``, ``make kit-drc``; run full-10
 
 
 Surviving mutants

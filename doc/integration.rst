@@ -343,8 +343,52 @@ inputs too, so their outputs are constant), their outputs are open, and they are
 dont_touch. The spare flops' clock pins are on the clk tree (a leaf of the tree, balanced
 with their neighbours); D, SCD and SCE are tied low and RESET_B high, Q is open, and they
 are on no scan chain. A change reconnects a spare's inputs from its tie cell to the nets
-that it needs, on metal only. :doc:`spare_cells` lists every spare with its master and place,
-generated from the final layout by ``make spare-table``.
+that it needs, on metal only. :doc:`spare_cells` lists every spare with its master, place
+and the nets that a used spare joins, generated from release 1.1's final layout by ``make
+eco-spare-table``.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0.3 with one metal-only change, which mends the time sorter's jump
+rule (review finding LF-6). At a jump the new window now starts min(delay, 31 - delay)
+buckets before the jump's hit, so released bucket times never step back (:doc:`specification`,
+Time sorter). The change rewires ten spare cells and the delay operand pins of the sorter's
+base subtractor. No cell is added, moved, resized or removed, the scan chains are as before,
+and no spare flop is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells used
+     - Function
+   * - g14
+     - a21o_0, inv_0, mux2_0
+     - window_set and delay[4], which inverts the low delay bits at a jump; delay bit 0 of the operand
+   * - g11
+     - inv_0, mux2_0
+     - inverted delay bit 1 of the operand
+   * - g12
+     - mux2_0
+     - inverted delay bit 2 of the operand
+   * - g15
+     - mux2_0, inv_0, nor2_0, inv_1
+     - delay bits 3 and 4 of the operand and their inverses
+
+After the change 965 spares are left: 191 inverters, 130 NAND2, 129 NOR2, 61 mux2, 64 a21o,
+65 a22oi and 65 flops. Groups g11, g12, g14 and g15 have no mux2 left, g14 no a21o.
+
+The change reroutes 37 nets, the 26 that it reconnects and 11 neighbours that the router
+moved. Nine masks change: Metal1 to Metal5 and Via1 to Via4, with the metal fill of Metal2 to
+Metal5 around the new wires. Every layer from the wells to Cont, Metal1's fill, and TopVia1
+to TopMetal2 are unchanged (``make eco-layers``, which compares every layer of the two GDS
+files).
+
+At the pins, nothing changes while RELEASE_DELAY is 15 or less. With a larger delay, a hit
+that arrives after a jump with a time more than 31 - delay buckets before the jump's hit is
+counted in LATE_DROPS and gives no record, where release 1.0.3 filed it and could release it
+after later times. Every other count and record is as before.
 
 Markers inside the kit's cells
 ------------------------------
@@ -367,14 +411,23 @@ hold as shipped.
      - where the kit's bond pad meets its I/O cell, noted and not counted by the sign-off
 
    * - M2.c1
-     - 4 (``make kit-drc`` on the release 1.0.2 and 1.0.3 layouts, runs full-07 and full-09, extra rule set in deep mode)
-     - inside RM_IHPSG13_2P_ROWDEC7, the row decoder of the kit's 2P SRAM (RM_IHPSG13_2P_512x32_c2_bm_bist), where a via pair is drawn twice at one place by two of the kit's cells; the same rules in flat mode find none there (``make kit-drc-m2-modes``), so they are not allowed by name and ``make kit-drc`` stays open on them
+     - 4 (``make kit-drc`` on the release 1.0.2, 1.0.3 and 1.1 layouts, extra rule set in deep mode)
+     - inside RM_IHPSG13_2P_ROWDEC7, the row decoder of the kit's 2P SRAM (RM_IHPSG13_2P_512x32_c2_bm_bist), where the decoder and its RM_IHPSG13_2P_DEC04 child each place the same via pair at one spot; allowed by name in ``make kit-drc`` from release 1.1 on
 
 The extra rule set runs on one core in the deck's deep mode, about five hours on this
 die. The four M2.c1 markers of release 1.0.1's record, then placed in the seal ring at the
 die's corner, are these markers, read in their cell's coordinates. The seal ring alone at
 the die's size and the four die corners with the pad corners and fill are clean
 (``make seal-ring-drc``, ``make seal-corner-drc``).
+
+The M2.c1 markers come from the kit's cell as shipped and from the deck's deep mode, not
+from the project's merge. The 2P SRAM alone, through the whole extra rule set, is clean in
+deep and in flat mode (``make kit-drc-macro``). Placed twice under one top, upright and
+mirrored as on the die, with nothing else from the project and cut to Metal2, Via1 and the
+SRAM marker, it gets M2.c1 markers at the doubled via pair in deep mode and none in flat mode
+(``make kit-drc-macro-pair``). The merge joins 36 cells that the two kit SRAMs share by name,
+which hold the same shapes in both, and none of them lies at the markers. The rule is
+therefore allowed by name for that SRAM, as metal1_pin_Offgrid is for the 64x64 one.
 
 Hand-off views
 --------------
