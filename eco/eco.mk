@@ -18,10 +18,13 @@ eco-synth: eco-src
 	$(ECO_MAKE) synth
 
 # the metal-only change on release 1.0.3's final database: spares rewired, touched nets rerouted
+# Release 1.0.3's files are named by their own paths, because the change's checks run the frozen
+# design's targets with FINAL_DEF and FINAL_DIR pointing at the change's layout.
+ECO_START = build/flow/final
 ECO_REPORTS = $(ECO_FLOW)/metal
 ECO_ROUTED_ODB = $(ECO_FLOW)/$(DESIGN).metal.odb
 ECO_STAMPS = $(ECO_FLOW)/stamps
-inputs_metal = $(FINAL_DEF) $(FINAL_DIR)/$(DESIGN).sdc eco/metal_patch.tsv flow/metal_eco.tcl flow/via_resistance.tcl $(TOOL_HOOKS)
+inputs_metal = $(ECO_START)/$(DESIGN).def $(ECO_START)/$(DESIGN).sdc eco/metal_patch.tsv flow/metal_eco.tcl flow/via_resistance.tcl $(TOOL_HOOKS)
 settings_metal = $(SLOW_LIBS) $(FAST_LIBS)
 
 $(ECO_STAMPS)/metal.sha: $(inputs_metal) FORCE
@@ -33,7 +36,7 @@ $(ECO_STAMPS)/metal.sha: $(inputs_metal) FORCE
 eco-metal: $(ECO_ROUTED_ODB)
 $(ECO_ROUTED_ODB): $(ECO_STAMPS)/metal.sha
 	mkdir -p $(ECO_REPORTS)
-	$(ECO_RUN) FLOW_REPORTS=$(ECO_REPORTS) FLOW_SDC=$(abspath constraints/func.sdc) FLOW_DB=$(FINAL_DIR)/$(DESIGN).odb \
+	$(ECO_RUN) FLOW_REPORTS=$(ECO_REPORTS) FLOW_SDC=$(abspath constraints/func.sdc) FLOW_DB=$(ECO_START)/$(DESIGN).odb \
 	  FLOW_PATCH=eco/metal_patch.tsv FLOW_ECO_DB=$@.tmp \
 	  $(OPENROAD_EXE) -exit -no_init -threads 8 flow/metal_eco.tcl > $(ECO_FLOW)/metal.log 2>&1 || { tail -30 $(ECO_FLOW)/metal.log; exit 1; }
 	mv $@.tmp $@
@@ -57,11 +60,15 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath 
 eco-final: $(ECO_FINAL_DEF)
 eco-gds: $(ECO_FINAL_GDS)
 
+# The checks' make calls set ECO_CHECKING, so that no rule of theirs can rebuild the views that
+# they read: sub-makes do not inherit -o, and the frozen design's GDS stamp takes release
+# 1.0.3's inputs there.
+ifndef ECO_CHECKING
 $(ECO_FINAL_DEF): $(ECO_ROUTED_ODB)
 	rm -rf $(ECO_ORFS_RESULTS) && mkdir -p $(ECO_ORFS_RESULTS)
 	cp $(ECO_ROUTED_ODB) $(ECO_ORFS_RESULTS)/6_1_fill.odb
-	cp $(FINAL_DIR)/$(DESIGN).sdc $(ECO_ORFS_RESULTS)/6_1_fill.sdc
-	cp $(FINAL_DIR)/$(DESIGN).sdc $(ECO_ORFS_RESULTS)/6_final.sdc
+	cp $(ECO_START)/$(DESIGN).sdc $(ECO_ORFS_RESULTS)/6_1_fill.sdc
+	cp $(ECO_START)/$(DESIGN).sdc $(ECO_ORFS_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds > $(ECO_FLOW)/final.log 2>&1 || { tail -30 $(ECO_FLOW)/final.log; exit 1; }
 	mkdir -p $(ECO_FINAL)
 	cp $(ECO_ORFS_RESULTS)/6_final.odb $(ECO_FINAL)/$(DESIGN).odb
@@ -78,6 +85,7 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/seal_and_fill.py
 	$(KLAYOUT_KIT) -rd input=$(ECO_FLOW)/fill/metal.gds -rd output=$@.tmp -rd top=$(DESIGN) \
 	  -rd def_file=$(ECO_FINAL_DEF) -rd stage=fill -r flow/seal_and_fill.py > $(ECO_FLOW)/fill/fill.log 2>&1
 	mv $@.tmp $@
+endif
 
 # the sorter model with the new jump rule, at the smallest delays that step back under the old rule
 # Each size runs twice: the new rule must find nothing, and the old rule, put back by sed, must
@@ -114,7 +122,7 @@ eco-model: eco-src
 ECO_SIGNOFF_CONFIG = signoff/hakodate_clu-eco.toml
 ECO_SIGNOFF_OUT = build/signoff/hakodate_clu-eco
 ECO_CHECKS = build/eco/checks
-ECO_VIEWS = FINAL_DIR=$(ECO_FINAL) FINAL_DEF=$(ECO_FINAL_DEF) FINAL_GDS=$(ECO_FINAL_GDS) \
+ECO_VIEWS = ECO_CHECKING=1 inputs_gds="$(ECO_START)/$(DESIGN).def flow/seal_and_fill.py" FINAL_DIR=$(ECO_FINAL) FINAL_DEF=$(ECO_FINAL_DEF) FINAL_GDS=$(ECO_FINAL_GDS) \
             HANDOFF_DIR=build/eco/handoff CHECKS_BUILD=$(ECO_CHECKS) \
             SIGNOFF_IR=$(ECO_SIGNOFF_OUT)/ir SIGNOFF_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
             SIGNOFF_LAYOUT=$(ECO_SIGNOFF_OUT)/layout/final.def SIGNOFF_REPORT=$(ECO_SIGNOFF_OUT)/report.json \
@@ -142,7 +150,7 @@ eco-own-checks:
 # masks: every layer of the two GDS files, where only Metal1 to Metal5 and Via1 to Via4 may change
 ECO_MASKS = 8 19 10 29 30 49 50 66 67
 eco-layers: $(ECO_FINAL_GDS)
-	python3 scripts/gds_layer_diff.py $(FINAL_GDS) $(ECO_FINAL_GDS) --may-change $(ECO_MASKS) > $(ECO_FLOW)/layers.log; \
+	python3 scripts/gds_layer_diff.py $(ECO_START)/$(DESIGN).gds $(ECO_FINAL_GDS) --may-change $(ECO_MASKS) > $(ECO_FLOW)/layers.log; \
 	  status=$$?; grep -v ' same$$' $(ECO_FLOW)/layers.log; exit $$status
 
 gds-layer-diff-bad:
