@@ -173,8 +173,9 @@ eco-case-frozen: eco-src
 	$(MAKE) --no-print-directory BENCH_BUILD=$(ECO_BENCH_FROZEN) BENCH_FILES="$(ECO_BENCH_FILES)" \
 	  $(ECO_BENCH_FROZEN)/verilator/Vhakodate_clu_tb
 	$(ECO_BENCH_FROZEN)/verilator/Vhakodate_clu_tb +test=jump_margin +period_ns=$(BENCH_PERIOD_NS) > $(ECO_BENCH_FROZEN)/jump_margin.log 2>&1; \
-	  grep -E '^ERROR' $(ECO_BENCH_FROZEN)/jump_margin.log | head -5; \
-	  grep -v '^- ' $(ECO_BENCH_FROZEN)/jump_margin.log | tail -1 | grep -qx 'BENCH FAIL'
+	  grep -E '^ERROR|^test jump_margin' $(ECO_BENCH_FROZEN)/jump_margin.log | head -6; \
+	  grep -q '^test jump_margin: [1-9][0-9]* errors' $(ECO_BENCH_FROZEN)/jump_margin.log && \
+	  grep -q 'BENCH FAIL' $(ECO_BENCH_FROZEN)/jump_margin.log && ! grep -qx 'BENCH PASS' $(ECO_BENCH_FROZEN)/jump_margin.log
 
 # the spare table of release 1.1, with the nets of the spares that the change uses
 .PHONY: eco-spare-table
