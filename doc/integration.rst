@@ -376,8 +376,9 @@ and no spare flop is used.
      - mux2_0, inv_0, nor2_0, inv_1
      - delay bits 3 and 4 of the operand and their inverses
 
-After the change 965 spares are left: 191 inverters, 130 NAND2, 129 NOR2, 61 mux2, 64 a21o,
-65 a22oi and 65 flops. Groups g11, g12, g14 and g15 have no mux2 left, g14 no a21o.
+After the change 965 spare cells are left, the 260 tie cells among them: 191 inverters, 130
+NAND2, 129 NOR2, 61 mux2, 64 a21o, 65 a22oi and 65 flops. Groups g11, g12, g14 and g15 have
+no mux2 left, and g14 no a21o.
 
 The change reroutes 37 nets, the 26 that it reconnects and 11 neighbours that the router
 moved. Nine masks change: Metal1 to Metal5 and Via1 to Via4, with the metal fill of Metal2 to

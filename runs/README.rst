@@ -261,3 +261,13 @@ flow has a record in ``records/``.
      - 0 (sign-off drc)
      - 0.764 mm2
      - :doc:`records/full-09`
+   * - full-10
+     - c9ca556
+     - release 1.1: make signoff in a clean checkout (release 1.0.3, then the metal-only change), the release run
+     - +0.633
+     - 0
+     - +0.167 / +0.085
+     - 0 router violations in the change
+     - 0 (sign-off drc)
+     - 0.764 mm2
+     - :doc:`records/full-10`
