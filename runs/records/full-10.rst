@@ -347,6 +347,8 @@ CI
 shared with the other runs: 27 passed, 0 failed, in 22 minutes 52 seconds. Its two new steps
 are release 1.1's lock, design and bench (with ``jump_margin``) and the layer comparison's bad
 case. On the landing machine the earlier 25 steps took about 14 minutes.
+Again in a fresh clone of 378164d (this record's first commit), on fourteen cores: 27 passed,
+0 failed, in 12 minutes 3 seconds.
 
 The kit deck
 ------------
@@ -372,10 +374,16 @@ its summary passes on release 1.0.3's kit deck results of full-09.
 ``make kit-drc`` on release 1.1's GDS ran on the working tree's build of the change, started
 at 04:02 UTC, whose GDS ``scripts/gds_same.py`` finds the same layout as this run's. The
 tables took 6,177 s in four parts beside the other runs and found only the 2,048 allowed
-metal1_pin_Offgrid markers. The extra rule set, in deep mode on one core, had printed 226 of
-its 284 rules when this record was written (LU.c1 at 07:57 UTC), all without markers but
-M2.c1 with the 4 markers inside the kit's 2P SRAM. It had not ended, so ``make kit-drc``
-has no verdict on release 1.1 yet.
+metal1_pin_Offgrid markers. The extra rule set, in deep mode on one core, ended at 08:55 UTC
+after 293 minutes, with 284 rules printed and 4 markers, all M2.c1 inside the kit's 2P SRAM.
+``make kit-drc-summary`` on these results::
+
+    extra rules: 284 of 272 rules printed, 4 markers, finished after 293.0 min
+    allowed  M2.c1                       4 in RM_IHPSG13_2P_512x32_c2_bm_bist      first at (742.75, 1324.03) in RM_IHPSG13_2P_ROWDEC7
+    allowed  metal1_pin_Offgrid       2048 in RM_IHPSG13_1P_64x64_c2_bm_bist       first at (1933.57, 1777.08) in RM_IHPSG13_1P_BLDRV
+    2 reports, 2 rule and cell pairs with markers, 0 not allowed
+
+So ``make kit-drc`` passes on release 1.1's GDS.
 
 The sign-off, again
 -------------------
