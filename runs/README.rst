@@ -271,3 +271,13 @@ flow has a record in ``records/``.
      - 0 (sign-off drc)
      - 0.764 mm2
      - :doc:`records/full-10`
+   * - full-11
+     - 7ff1f14
+     - release 1.1's closing run: make signoff end to end in a clean checkout, the release run
+     - +0.633
+     - 0
+     - +0.167 / +0.085
+     - 0 router violations in the change
+     - 0 (sign-off drc)
+     - 0.764 mm2
+     - :doc:`records/full-11`

@@ -404,3 +404,7 @@ The sign-off, again
 
 Its figures equal the first run's. runs/signoff.csv is the file that the two runs of the
 clean checkout wrote, release 1.0.3's 19 figures unchanged and release 1.1's 19 beside them.
+
+Run :doc:`full-11` repeats the whole ``make signoff`` in a clean checkout of 7ff1f14, with
+nothing run again, and gets the same final DEF and netlist, the same figures and the same
+verdicts, release 1.1's sign-off ending in SIGNOFF OPEN at its first run.
