@@ -128,3 +128,9 @@ Not run here
 
 ``make kit-drc`` was not run on this build. Its result on release 1.1 is full-10's (the
 working tree's GDS, the same layout as full-10's and so as this run's).
+
+CI
+--
+
+``make ci`` in a fresh clone of 0851034 (the commit that adds this record) with an empty
+HOME (``.ci/run``), on fourteen cores: 27 passed, 0 failed, in 11 minutes 25 seconds.
