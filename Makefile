@@ -13,7 +13,8 @@ include tools/xprop.mk
 include tools/scan.mk
 include scripts/checks.mk
 include model/model.mk
-include eco/eco.mk
+include flow/metal.mk
+include tests/jump_rule.mk
 
 # libraries for the project's own timing reads
 CHECK_LIBS = $(SLOW_LIBS)
@@ -47,7 +48,7 @@ check-placed-bad: $(PLACED_DEF)
 	done
 
 # the landing checks; each step runs even when an earlier one failed, and the summary line counts them
-CI_STEPS = bench synth place check-placed check-placed-bad equivalence early check_floorplan check_floorplan_bad scan-chains-bad check-signal-layers-bad utilization-placed utilization-bad check-em-fault ir-report-fault bench-fault counter-rule counter-rule-fault clear-noise-log-bad check-ndr-spacing-bad pad-edge-table-bad kit-drc-summary-cell kit-drc-m2-modes-bad seal-corner-drc-bad gds-same-bad eco-bench gds-layer-diff-bad
+CI_STEPS = bench synth place check-placed check-placed-bad equivalence early check_floorplan check_floorplan_bad scan-chains-bad check-signal-layers-bad utilization-placed utilization-bad check-em-fault ir-report-fault bench-fault counter-rule counter-rule-fault clear-noise-log-bad check-ndr-spacing-bad pad-edge-table-bad kit-drc-summary-cell kit-drc-m2-modes-bad seal-corner-drc-bad gds-same-bad gds-layer-diff-bad jump-rule-old
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -76,11 +77,12 @@ own-checks:
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; test $$failed -eq 0
 
-# the whole build to GDS and the hand-off views, the sign-off command, then the own scripts
-# release 1.0.3 first, then release 1.1's metal change on its final database
+# the whole build to GDS and the hand-off views, the sign-off command, then the own scripts and
+# the sorter's jump-rule checks (the model at two sizes, the bench case on the old rule)
 signoff: final handoff
 	-$(MAKE) --no-print-directory signoff-run
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory model-jump || status=1; \
+	$(MAKE) --no-print-directory jump-rule-old || status=1; \
 	exit $$status

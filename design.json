@@ -72,7 +72,8 @@
       "+test=spi",
       "+test=bist",
       "+test=test_mode",
-      "+test=reset_rst +verilator+rand+reset+2 +verilator+seed+1"
+      "+test=reset_rst +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=jump_margin"
     ],
     "timescale": "1ns/1ps"
   },

@@ -155,7 +155,7 @@ cases.
      - moderate
      - After a jump, the new window starts at T - delay, which with a delay of 17 buckets or more can lie inside the times of the buckets that the jump drained, so a hit filed there is released after them, up to 2 x delay - 32 buckets back. With a delay of 20, a first hit in bucket 0x1000, a jump to 0x100c and a hit in 0x0ffb, release 1.0.3 sends the 0x0ffb record after the 0x1000 one and counts no late drop. Release 1.0.3 still has this fault.
      - Release 1.1: at a jump R = T - min(delay, 31 - delay), so the new window starts after the last drained bucket, and a hit before it is late and counted. Up to a delay of 15 nothing changes. A metal-only change on the spares (doc/integration.rst, Release 1.1).
-     - ``make eco-model`` (4 buckets with a delay of 3 and 3 buckets with a delay of 2: the old rule steps back, the new one does not; with 4 buckets and a delay of 2 neither does, because the fault needs a delay above half the window); bench run ``jump_margin``, which fails on release 1.0.3's RTL (``make eco-case-frozen``); run full-10
+     - ``make model-jump`` (``make eco-model`` at 7ff1f14; 4 buckets with a delay of 3 and 3 buckets with a delay of 2: the old rule steps back, the new one does not; with 4 buckets and a delay of 2 neither does, because the fault needs a delay above half the window); bench run ``jump_margin``, which fails on release 1.0.3's RTL (``make eco-case-frozen``); run full-10
    * - LF-7
      - moderate
      - Placement: the oldest-entry compare of a full bank missed the clock by 1.47 ns, through the bank read mux and a 20-bit compare.
@@ -280,7 +280,7 @@ cases.
      - serious
      - The overflow row read "while the head bucket is releasable". With the drain region not empty, the head is a drained bucket, so a hit 32 buckets ahead could be read as a jump while N > delay. A delay of 15, hits at 100 and 99, a jump at 132, bucket 99 under readout and 100 still drained, a hit at 145 and then one at 149 gave a second jump to 134 and a later hit at 135 released after 145, with the new rule too. The sorter model had the same reading (its overflow test asked for an empty drain region).
      - The RTL already tests N > delay whatever the drain region holds, which the specification now states. The sorter model's overflow test follows the RTL in release 1.1's model, and a far hit waits while a release can start, as the RTL holds off classification in that cycle.
-     - ``make eco-model``; run full-10
+     - ``make model-jump`` (``make eco-model`` at 7ff1f14); run full-10
    * - RV-19
      - moderate
      - The specification did not say where a flush marker stands against buckets that a jump drains after the flush. With a delay of 4, hits at 200 to 204, a flush, a time source restarting at 10 and a jump at 40, bucket 10 could be read as released ahead of the marker.

@@ -383,8 +383,8 @@ no mux2 left, and g14 no a21o.
 The change reroutes 37 nets, the 26 that it reconnects and 11 neighbours that the router
 moved. Nine masks change: Metal1 to Metal5 and Via1 to Via4, with the metal fill of Metal2 to
 Metal5 around the new wires. Every layer from the wells to Cont, Metal1's fill, and TopVia1
-to TopMetal2 are unchanged (``make eco-layers``, which compares every layer of the two GDS
-files).
+to TopMetal2 are unchanged (``make eco-layers`` at commit 7ff1f14, which compares every layer of the two GDS
+files; ``make metal-layers`` now).
 
 At the pins, nothing changes while RELEASE_DELAY is 15 or less. With a larger delay, a hit
 that arrives after a jump with a time more than 31 - delay buckets before the jump's hit is

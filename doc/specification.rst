@@ -951,6 +951,7 @@ coverage and mutant bars, and the equivalence and RTL checks of the sign-off com
 against the routed netlist.
 
 A change asked for as an ECO is made as a patch under eco/ on a copy, so that the frozen
-RTL still rebuilds its database. A closure fix that has a reason from a report, a review or
+RTL still rebuilds its database. Release 1.1's patches were so made (commit 7ff1f14) and
+are folded into the source of release 1.2, an all-layer respin. A closure fix that has a reason from a report, a review or
 a failing test changes the RTL itself. Its reason is given in the commit message and in the
 run record.
