@@ -4,7 +4,7 @@ BENCH_THREADS ?= 4
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS = 8.695
 BENCH_BUILD = build/bench
-BENCH_TESTS = workload random sorter cluster queue_full reset_soft reset_rst spi bist test_mode
+BENCH_TESTS = workload random sorter cluster queue_full reset_soft reset_rst spi bist test_mode jump_margin
 
 BENCH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_MODELS = $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
