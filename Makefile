@@ -12,6 +12,7 @@ include tools/sim.mk
 include tools/xprop.mk
 include tools/scan.mk
 include scripts/checks.mk
+include scripts/power.mk
 include model/model.mk
 include flow/metal.mk
 include tests/jump_rule.mk

@@ -89,40 +89,45 @@ def classify(name):
     return "other"
 
 
-parser = argparse.ArgumentParser()
-parser.add_argument("synthesized", help="netlist from synthesis")
-parser.add_argument("stages", nargs="+", help="STAGE=DEF in flow order")
-arguments = parser.parse_args()
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("synthesized", help="netlist from synthesis")
+    parser.add_argument("stages", nargs="+", help="STAGE=DEF in flow order")
+    arguments = parser.parse_args()
 
-with open(arguments.synthesized) as text:
-    netlist = text.read()
-previous = {name.lstrip("\\"): master for master, name in
-            re.findall(r"^\s*((?:sg13g2|RM_IHPSG13)\w+)\s+(\S+)\s*\(", netlist, re.M)}
-if not previous:
-    sys.exit("FAIL no cells in %s" % arguments.synthesized)
-print("synthesized cells: %d" % len(previous))
+    with open(arguments.synthesized) as text:
+        netlist = text.read()
+    previous = {name.lstrip("\\"): master for master, name in
+                re.findall(r"^\s*((?:sg13g2|RM_IHPSG13)\w+)\s+(\S+)\s*\(", netlist, re.M)}
+    if not previous:
+        sys.exit("FAIL no cells in %s" % arguments.synthesized)
+    print("synthesized cells: %d" % len(previous))
 
-table = collections.OrderedDict()
-for entry in arguments.stages:
-    stage, path = entry.split("=", 1)
-    cells = components(path)
-    added = collections.Counter(classify(name) for name in cells if name not in previous)
-    removed = sum(1 for name in previous if name not in cells)
-    table[stage] = (added, removed, len(cells))
-    previous = cells
+    table = collections.OrderedDict()
+    for entry in arguments.stages:
+        stage, path = entry.split("=", 1)
+        cells = components(path)
+        added = collections.Counter(classify(name) for name in cells if name not in previous)
+        removed = sum(1 for name in previous if name not in cells)
+        table[stage] = (added, removed, len(cells))
+        previous = cells
 
-labels = [label for label, _ in CLASSES] + ["other"]
-stages = list(table)
-print("%-30s" % "class" + "".join("%11s" % stage for stage in stages))
-for label in labels:
-    counts = [table[stage][0].get(label, 0) for stage in stages]
-    if any(counts):
-        print("%-30s" % label + "".join("%11d" % count for count in counts))
-print("%-30s" % "removed" + "".join("%11d" % table[stage][1] for stage in stages))
-print("%-30s" % "instances" + "".join("%11d" % table[stage][2] for stage in stages))
+    labels = [label for label, _ in CLASSES] + ["other"]
+    stages = list(table)
+    print("%-30s" % "class" + "".join("%11s" % stage for stage in stages))
+    for label in labels:
+        counts = [table[stage][0].get(label, 0) for stage in stages]
+        if any(counts):
+            print("%-30s" % label + "".join("%11d" % count for count in counts))
+    print("%-30s" % "removed" + "".join("%11d" % table[stage][1] for stage in stages))
+    print("%-30s" % "instances" + "".join("%11d" % table[stage][2] for stage in stages))
 
-final_cells = previous
-hold = {name for name in final_cells if classify(name) == "hold cells"}
-print("hold cells in the last stage by the pin they delay: %d" % len(hold))
-for kind, count in sorted(hold_loads(arguments.stages[-1].split("=", 1)[1], hold).items()):
-    print("  %-40s %d" % (kind, count))
+    final_cells = previous
+    hold = {name for name in final_cells if classify(name) == "hold cells"}
+    print("hold cells in the last stage by the pin they delay: %d" % len(hold))
+    for kind, count in sorted(hold_loads(arguments.stages[-1].split("=", 1)[1], hold).items()):
+        print("  %-40s %d" % (kind, count))
+
+
+if __name__ == "__main__":
+    main()
