@@ -281,3 +281,13 @@ flow has a record in ``records/``.
      - 0 (sign-off drc)
      - 0.764 mm2
      - :doc:`records/full-11`
+   * - power-01
+     - 32a5fa4
+     - power breakdown of full-11's release 1.1 layout; the clock tree stage alone at cluster diameters 60, 120 and 200 um
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`records/power-01`

@@ -96,3 +96,10 @@ reason = "the layout flow swaps every flop for a scan flop and stitches four cha
 workload = "test=workload"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
+
+# Release 1.2's power target, on the core: release 1.1's power at the peak, typical corner, in run
+# full-11 was 75.035 mW, 32.078 mW of it the pads' and 42.957 mW the core's, so the goal is
+# 32.078 + 0.85 x 42.957 = 68.591 mW (runs/records/power-01.rst)
+[[goal]]
+figure = "power_mw"
+max = 68.591
