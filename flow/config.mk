@@ -52,8 +52,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # Clocks obey the cells' fanout limit of 8 too, so leaf clusters stay at 8 sinks.
 # No buffer distance is set: at 100 um the clk tree grew to 44 levels and 3.3 to 4.0 ns of latency,
 # against 12 levels and 1.9 to 2.6 ns when the tree builder spaces its own repeaters.
+# A leaf cluster of 60 um held 3.3 sinks on average and the tree 2,756 cells; at 200 um the tree
+# stage built 1,440 with the same hold cost (record power-01).
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
+export CTS_CLUSTER_DIAMETER = 200
 # The tree's cells are named, inverters among them. Left to choose, the tree builder has kept to
 # buffers alone since the SPI target was placed under its pads (CTS-0934), and every clk sink came
 # 0.3 to 0.4 ns later, which cost hold cells through the derates on the branches apart.

@@ -1,6 +1,7 @@
 module centroid_unit (
     input  logic        clk,
     input  logic        reset,
+    input  logic        scan_en,
 
     input  logic        cl_valid,
     output logic        cl_ready,
@@ -71,6 +72,7 @@ module centroid_unit (
     logic [15:0] peak_pixel;
 
     logic        output_free;
+    logic        take;
     logic        finish;
     logic        load;
     logic [17:0] step_x;
@@ -79,6 +81,7 @@ module centroid_unit (
     logic [10:0] position_y;
 
     assign cl_ready = !close_valid;
+    assign take = cl_valid && cl_ready;
     assign output_free = !rec_valid || rec_ready;
     assign finish = busy && step == LAST_STEP && output_free;
     assign load = close_valid && (!busy || finish);
@@ -86,22 +89,29 @@ module centroid_unit (
     always_ff @(posedge clk) begin
         if (reset)
             close_valid <= 1'b0;
-        else if (cl_valid && cl_ready)
+        else if (take)
             close_valid <= 1'b1;
         else if (load)
             close_valid <= 1'b0;
     end
 
-    always_ff @(posedge clk) begin
-        if (cl_valid && cl_ready) begin
-            close_sensor <= cl_sensor;
-            close_charge <= cl_sums[63:48];
-            close_sum_x <= cl_sums[47:24];
-            close_sum_y <= cl_sums[23:0];
-            close_first_time <= cl_meta[63:44];
-            close_size <= cl_meta[43:39];
-            close_peak_pixel <= cl_meta[28:13];
-        end
+    logic close_clk;
+
+    clock_gate u_close_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (close_clk)
+    );
+
+    always_ff @(posedge close_clk) begin
+        close_sensor <= cl_sensor;
+        close_charge <= cl_sums[63:48];
+        close_sum_x <= cl_sums[47:24];
+        close_sum_y <= cl_sums[23:0];
+        close_first_time <= cl_meta[63:44];
+        close_size <= cl_meta[43:39];
+        close_peak_pixel <= cl_meta[28:13];
     end
 
     // step control
@@ -127,8 +137,6 @@ module centroid_unit (
 
     always_ff @(posedge clk) begin
         if (load) begin
-            divisor <= close_charge;
-            divisor_triple <= {1'b0, close_charge, 1'b0} + {2'd0, close_charge};
             remainder_x <= {1'b0, close_sum_x[23:9]};
             remainder_y <= {1'b0, close_sum_y[23:9]};
             shift_x <= {close_sum_x[8:0], 3'd0};
@@ -141,15 +149,24 @@ module centroid_unit (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (load) begin
-            zero_charge <= close_charge == 16'd0;
-            sensor <= close_sensor;
-            charge <= close_charge[14:0];
-            first_time <= close_first_time;
-            size <= close_size;
-            peak_pixel <= close_peak_pixel;
-        end
+    logic load_clk;
+
+    clock_gate u_load_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (load_clk)
+    );
+
+    always_ff @(posedge load_clk) begin
+        divisor <= close_charge;
+        divisor_triple <= {1'b0, close_charge, 1'b0} + {2'd0, close_charge};
+        zero_charge <= close_charge == 16'd0;
+        sensor <= close_sensor;
+        charge <= close_charge[14:0];
+        first_time <= close_first_time;
+        size <= close_size;
+        peak_pixel <= close_peak_pixel;
     end
 
     // record
@@ -166,9 +183,17 @@ module centroid_unit (
             rec_valid <= 1'b0;
     end
 
-    always_ff @(posedge clk) begin
-        if (finish)
-            rec <= {sensor, position_x, position_y, charge, size, first_time};
+    logic rec_clk;
+
+    clock_gate u_rec_gate (
+        .clk         (clk),
+        .enable      (finish),
+        .test_enable (scan_en),
+        .gated_clk   (rec_clk)
+    );
+
+    always_ff @(posedge rec_clk) begin
+        rec <= {sensor, position_x, position_y, charge, size, first_time};
     end
 
 endmodule

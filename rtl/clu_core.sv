@@ -248,6 +248,7 @@ module clu_core
     );
 
     link_fifo u_link_fifo (
+        .scan_en             (scan_en),
         .rx_clk              (rx_clock),
         .rx_reset            (rx_reset),
         .write_reset         (write_reset),
@@ -586,6 +587,7 @@ module clu_core
     cluster_engine u_cluster_engine (
         .clk                    (clk),
         .reset                  (datapath_reset),
+        .scan_en                (scan_en),
         .window                 (window),
         .rel_valid              (rel_valid),
         .rel_ready              (rel_ready),
@@ -696,6 +698,7 @@ module clu_core
     table_manager u_table_manager (
         .clk                    (clk),
         .reset                  (datapath_reset),
+        .scan_en                (scan_en),
         .bank_close_any         (bank_close_any),
         .bank_close_index       (bank_close_index),
         .bank_any_valid         (bank_any_valid),
@@ -740,6 +743,7 @@ module clu_core
     centroid_unit u_centroid_unit (
         .clk       (clk),
         .reset     (datapath_reset),
+        .scan_en   (scan_en),
         .cl_valid  (cl_valid),
         .cl_ready  (cl_ready),
         .cl_sensor (cl_sensor),
@@ -753,6 +757,7 @@ module clu_core
     out_queue u_out_queue (
         .clk           (clk),
         .reset         (datapath_reset),
+        .scan_en       (scan_en),
         .rec_valid     (rec_valid),
         .rec_ready     (rec_ready),
         .rec           (rec),
@@ -848,6 +853,7 @@ module clu_core
     csr_block u_csr_block (
         .clk                         (clk),
         .core_reset                  (core_reset),
+        .scan_en                     (scan_en),
         .spi_request                 (spi_request),
         .spi_write                   (spi_write),
         .spi_address                 (spi_address),

@@ -1,6 +1,7 @@
 module cluster_engine (
     input  logic        clk,
     input  logic        reset,
+    input  logic        scan_en,
     input  logic [7:0]  window,
 
     // release stream
@@ -123,28 +124,37 @@ module cluster_engine (
     logic [19:0] e1_time;
     logic [3:0]  e1_survivor;
 
+    logic release_take;
+    logic release_clk;
+
     assign probe_load = phase_write & e0_valid & ~e1_valid;
     assign rel_ready = ~reset & (~e0_valid | probe_load);
+    assign release_take = rel_valid & rel_ready;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             e0_valid <= 1'b0;
-        end else if (rel_valid && rel_ready) begin
+        end else if (release_take) begin
             e0_valid <= 1'b1;
         end else if (probe_load) begin
             e0_valid <= 1'b0;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (rel_valid && rel_ready) begin
-            e0_flush <= rel_flush;
-            e0_sensor <= rel_record[31:30];
-            e0_x <= rel_record[29:22];
-            e0_y <= rel_record[21:14];
-            e0_tot <= rel_record[13:4];
-            e0_time <= rel_time;
-        end
+    clock_gate u_release_gate (
+        .clk         (clk),
+        .enable      (release_take),
+        .test_enable (scan_en),
+        .gated_clk   (release_clk)
+    );
+
+    always_ff @(posedge release_clk) begin
+        e0_flush <= rel_flush;
+        e0_sensor <= rel_record[31:30];
+        e0_x <= rel_record[29:22];
+        e0_y <= rel_record[21:14];
+        e0_tot <= rel_record[13:4];
+        e0_time <= rel_time;
     end
 
     // probe bounds
@@ -188,6 +198,8 @@ module cluster_engine (
     logic       bank_read;
     logic       table_close;
     logic [5:0] read_addr;
+    logic       next_write;
+    logic [5:0] next_write_addr;
 
     assign any_match = |bank_match;
     assign any_multiple = |bank_multiple;
@@ -237,17 +249,43 @@ module cluster_engine (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (probe_load) begin
-            e1_flush <= e0_flush;
-            e1_sensor <= e0_sensor;
-            e1_x <= e0_x;
-            e1_y <= e0_y;
-            e1_tot <= e0_tot;
-            e1_time <= e0_time;
-        end
+    // e1 hit fields
+    logic probe_clk;
+
+    clock_gate u_probe_gate (
+        .clk         (clk),
+        .enable      (probe_load),
+        .test_enable (scan_en),
+        .gated_clk   (probe_clk)
+    );
+
+    always_ff @(posedge probe_clk) begin
+        e1_flush <= e0_flush;
+        e1_sensor <= e0_sensor;
+        e1_x <= e0_x;
+        e1_y <= e0_y;
+        e1_tot <= e0_tot;
+        e1_time <= e0_time;
+    end
+
+    // decision results
+    // the gate opens in every read cycle with a hit in e1, because hit_join and alloc arrive
+    // late through the banks' compare
+    logic decision_clk;
+
+    clock_gate u_decision_gate (
+        .clk         (clk),
+        .enable      (phase_read & e1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (decision_clk)
+    );
+
+    always_ff @(posedge decision_clk) begin
         if (hit_join) begin
             e1_survivor <= bank_index;
+        end
+        if (hit_join || alloc) begin
+            issued_tag <= e1_time[19:4];
         end
     end
 
@@ -261,12 +299,6 @@ module cluster_engine (
             issued_valid <= 1'b0;
         end else if (hit_join || alloc) begin
             issued_valid <= 1'b1;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (hit_join || alloc) begin
-            issued_tag <= e1_time[19:4];
         end
     end
 
@@ -284,6 +316,9 @@ module cluster_engine (
     logic [7:0] e2_y;
     logic [9:0] e2_tot;
 
+    assign next_write = hit_join | alloc | merge_made;
+    assign next_write_addr = {e1_sensor, merge_slot ? e1_survivor : bank_index};
+
     always_ff @(posedge clk) begin
         if (reset || phase_write) begin
             e2_write <= 1'b0;
@@ -294,7 +329,7 @@ module cluster_engine (
             e2_lapse <= 1'b0;
             e2_flush <= 1'b0;
         end else begin
-            e2_write <= hit_join | alloc | merge_made;
+            e2_write <= next_write;
             e2_alloc <= alloc;
             e2_merge <= merge_made;
             e2_read <= hit_join | evict | merge_made | table_close;
@@ -304,15 +339,22 @@ module cluster_engine (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (phase_read) begin
-            e2_read_addr <= read_addr;
-            e2_write_addr <= {e1_sensor, merge_slot ? e1_survivor : bank_index};
-            e2_x <= e1_x;
-            e2_y <= e1_y;
-            e2_tot <= e1_tot;
-            e2_time <= e1_time;
-        end
+    logic e2_clk;
+
+    clock_gate u_e2_gate (
+        .clk         (clk),
+        .enable      (phase_read),
+        .test_enable (scan_en),
+        .gated_clk   (e2_clk)
+    );
+
+    always_ff @(posedge e2_clk) begin
+        e2_read_addr <= read_addr;
+        e2_write_addr <= next_write_addr;
+        e2_x <= e1_x;
+        e2_y <= e1_y;
+        e2_tot <= e1_tot;
+        e2_time <= e1_time;
     end
 
     assign update_select = e2_write ? 4'(1 << e2_write_addr[5:4]) : 4'd0;
@@ -361,23 +403,37 @@ module cluster_engine (
     end
 
     // macro read data arrives late in the write cycle, so it goes straight into flops
-    always_ff @(posedge clk) begin
-        if (phase_write && e2_read) begin
-            e3_read_sums <= sums_dout;
-            e3_read_meta <= meta_dout;
-        end
+    logic read_data_clk;
+
+    clock_gate u_read_data_gate (
+        .clk         (clk),
+        .enable      (phase_write & e2_read),
+        .test_enable (scan_en),
+        .gated_clk   (read_data_clk)
+    );
+
+    always_ff @(posedge read_data_clk) begin
+        e3_read_sums <= sums_dout;
+        e3_read_meta <= meta_dout;
     end
 
-    always_ff @(posedge clk) begin
-        if (phase_write) begin
-            e3_close_sensor <= e2_read_addr[5:4];
-            e3_write_addr <= e2_write_addr;
-            e3_tot <= e2_tot;
-            e3_tot_x <= e2_tot * e2_x;
-            e3_tot_y <= e2_tot * e2_y;
-            e3_pixel <= {e2_x, e2_y};
-            e3_time <= e2_time;
-        end
+    logic e3_clk;
+
+    clock_gate u_e3_gate (
+        .clk         (clk),
+        .enable      (phase_write),
+        .test_enable (scan_en),
+        .gated_clk   (e3_clk)
+    );
+
+    always_ff @(posedge e3_clk) begin
+        e3_close_sensor <= e2_read_addr[5:4];
+        e3_write_addr <= e2_write_addr;
+        e3_tot <= e2_tot;
+        e3_tot_x <= e2_tot * e2_x;
+        e3_tot_y <= e2_tot * e2_y;
+        e3_pixel <= {e2_x, e2_y};
+        e3_time <= e2_time;
     end
 
     // e3 operands
@@ -452,6 +508,9 @@ module cluster_engine (
     assign next_meta = e3_alloc ? hit_meta : merged_meta;
 
     // e4 write register, also the bypass source for the next slot
+    logic wr_store;
+    logic wr_clk;
+
     always_ff @(posedge clk) begin
         if (reset) begin
             wr_fresh <= 1'b0;
@@ -460,12 +519,28 @@ module cluster_engine (
         end
     end
 
+    // a write is skipped when the next slot writes the same entry, because the one read in between
+    // takes the bypass and never uses the macro's data. A datapath reset that cancels the second
+    // write also clears the banks, so the stale entry is not read again.
     always_ff @(posedge clk) begin
-        if (phase_read && e3_write) begin
-            wr_addr <= e3_write_addr;
-            wr_sums <= next_sums;
-            wr_meta <= next_meta;
+        if (reset) begin
+            wr_store <= 1'b0;
+        end else if (phase_read) begin
+            wr_store <= e3_write & ~(next_write & (next_write_addr == e3_write_addr));
         end
+    end
+
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (phase_read & e3_write),
+        .test_enable (scan_en),
+        .gated_clk   (wr_clk)
+    );
+
+    always_ff @(posedge wr_clk) begin
+        wr_addr <= e3_write_addr;
+        wr_sums <= next_sums;
+        wr_meta <= next_meta;
     end
 
     // close hand-off
@@ -480,7 +555,7 @@ module cluster_engine (
     logic [5:0] macro_addr;
 
     assign read_enable = e1_valid | close_candidate_valid;
-    assign macro_enable = phase_read ? read_enable : wr_fresh;
+    assign macro_enable = phase_read ? read_enable : wr_store;
     assign macro_addr = phase_read ? read_addr : wr_addr;
 
     assign sums_men = macro_enable;

@@ -3,6 +3,7 @@ module csr_block
 (
     input  logic        clk,
     input  logic        core_reset,
+    input  logic        scan_en,
 
     input  logic        spi_request,
     input  logic        spi_write,
@@ -50,6 +51,7 @@ module csr_block
 
     logic        request_sync;
     logic        request_last;
+    logic        access_clk;
     logic        take;
     logic        write_take;
     logic        read_take;
@@ -95,7 +97,15 @@ module csr_block
         end
     end
 
-    always_ff @(posedge clk) begin
+    // access registers, clocked while a request is up
+    clock_gate u_access_gate (
+        .clk         (clk),
+        .enable      (core_reset || request_sync),
+        .test_enable (scan_en),
+        .gated_clk   (access_clk)
+    );
+
+    always_ff @(posedge access_clk) begin
         if (core_reset) begin
             spi_read_data <= '0;
         end else if (take) begin
@@ -104,7 +114,7 @@ module csr_block
     end
 
     // configuration
-    always_ff @(posedge clk) begin
+    always_ff @(posedge access_clk) begin
         if (core_reset) begin
             control_link_reset <= 1'b0;
             control_datapath_reset <= 1'b0;
@@ -114,7 +124,7 @@ module csr_block
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge access_clk) begin
         if (core_reset) begin
             window <= WINDOW_RESET;
         end else if (write_take && spi_address == ADDR_WINDOW) begin
@@ -122,7 +132,7 @@ module csr_block
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge access_clk) begin
         if (core_reset) begin
             release_delay <= RELEASE_DELAY_RESET;
         end else if (write_take && spi_address == ADDR_RELEASE_DELAY) begin
@@ -130,7 +140,7 @@ module csr_block
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge access_clk) begin
         if (core_reset) begin
             idle_flush <= IDLE_FLUSH_RESET;
         end else if (write_take && spi_address == ADDR_IDLE_FLUSH) begin
@@ -171,13 +181,61 @@ module csr_block
     end
 
     for (genvar n = 0; n < COUNTERS; n++) begin : g_counter
-        always_ff @(posedge clk) begin
-            if (core_reset || clear_counters) begin
-                counter[n] <= '0;
-            end else begin
-                counter[n] <= counter[n] + {28'd0, increment[n]};
+        logic        counter_clk;
+        logic [31:0] count;
+
+        clock_gate u_clock_gate (
+            .clk         (clk),
+            .enable      (core_reset || clear_counters || increment[n] != 4'd0),
+            .test_enable (scan_en),
+            .gated_clk   (counter_clk)
+        );
+
+        // the hit counter counts in close to every other cycle at the peak, so its upper bits,
+        // which step once in 256 hits, have a gate of their own on the carry out of the low byte
+        if (n == COUNT_HITS_IN) begin : g_split
+            logic        upper_clk;
+            logic [8:0]  low_sum;
+            logic [7:0]  count_low;
+            logic [23:0] count_high;
+
+            assign low_sum = {1'b0, count_low} + {5'd0, increment[n]};
+
+            clock_gate u_upper_gate (
+                .clk         (clk),
+                .enable      (core_reset || clear_counters || low_sum[8]),
+                .test_enable (scan_en),
+                .gated_clk   (upper_clk)
+            );
+
+            always_ff @(posedge counter_clk) begin
+                if (core_reset || clear_counters) begin
+                    count_low <= '0;
+                end else begin
+                    count_low <= low_sum[7:0];
+                end
+            end
+
+            always_ff @(posedge upper_clk) begin
+                if (core_reset || clear_counters) begin
+                    count_high <= '0;
+                end else begin
+                    count_high <= count_high + {23'd0, low_sum[8]};
+                end
+            end
+
+            assign count = {count_high, count_low};
+        end else begin : g_whole
+            always_ff @(posedge counter_clk) begin
+                if (core_reset || clear_counters) begin
+                    count <= '0;
+                end else begin
+                    count <= count + {28'd0, increment[n]};
+                end
             end
         end
+
+        assign counter[n] = count;
     end
 
     // counter halves
@@ -189,7 +247,7 @@ module csr_block
     assign counter_high = counter_table[counter_index][31:16];
 
     // a low-half read keeps the high half of the same sample for the next high-half read
-    always_ff @(posedge clk) begin
+    always_ff @(posedge access_clk) begin
         if (core_reset) begin
             snapshot <= '0;
         end else if (read_take && counter_valid && !spi_address[0]) begin

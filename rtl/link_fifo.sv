@@ -1,4 +1,6 @@
 module link_fifo (
+    input  logic        scan_en,
+
     input  logic        rx_clk,
     input  logic        rx_reset,
     output logic        write_reset,
@@ -23,7 +25,7 @@ module link_fifo (
     localparam int DEPTH = 8;
     localparam int WORD_BITS = 56;
 
-    logic [WORD_BITS-1:0] memory [DEPTH];
+    logic [DEPTH-1:0][WORD_BITS-1:0] memory;
 
     logic       link_request;
     logic       link_request_rx;
@@ -46,6 +48,7 @@ module link_fifo (
     logic       empty;
     logic       pop;
     logic [WORD_BITS-1:0] read_word;
+    logic       read_hit_clk;
 
     // link reset handshake, read side
     // the request rises only after the write side has left its last reset and falls only once the
@@ -101,9 +104,20 @@ module link_fifo (
         end
     end
 
-    always_ff @(posedge rx_clk) begin
-        if (write_enable)
-            memory[write_binary[2:0]] <= {write_hit, lost_count, framing_count};
+    // storage words
+    for (genvar i = 0; i < DEPTH; i++) begin : g_word
+        logic word_clk;
+
+        clock_gate u_clock_gate (
+            .clk         (rx_clk),
+            .enable      (write_enable && write_binary[2:0] == 3'(i)),
+            .test_enable (scan_en),
+            .gated_clk   (word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+            memory[i] <= {write_hit, lost_count, framing_count};
+        end
     end
 
     // lost hits and framing errors, carried by the next written word
@@ -158,9 +172,15 @@ module link_fifo (
             read_valid <= 1'b0;
     end
 
-    always_ff @(posedge clk) begin
-        if (pop)
-            read_hit <= read_word[55:8];
+    clock_gate u_read_hit_gate (
+        .clk         (clk),
+        .enable      (pop),
+        .test_enable (scan_en),
+        .gated_clk   (read_hit_clk)
+    );
+
+    always_ff @(posedge read_hit_clk) begin
+        read_hit <= read_word[55:8];
     end
 
     // counter increments and status

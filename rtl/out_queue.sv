@@ -1,6 +1,7 @@
 module out_queue (
     input  logic        clk,
     input  logic        reset,
+    input  logic        scan_en,
 
     input  logic        rec_valid,
     output logic        rec_ready,
@@ -42,7 +43,16 @@ module out_queue (
             rec_ready <= 1'b1;
     end
 
-    always_ff @(posedge clk) begin
+    logic count_clk;
+
+    clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (reset | queue_wr_en | read_issue),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
         if (reset)
             count <= '0;
         else
@@ -54,10 +64,19 @@ module out_queue (
     assign queue_wr_addr = write_pointer;
     assign queue_wr_data = rec;
 
-    always_ff @(posedge clk) begin
+    logic write_clk;
+
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (reset | queue_wr_en),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
         if (reset)
             write_pointer <= '0;
-        else if (queue_wr_en)
+        else
             write_pointer <= write_pointer + 9'd1;
     end
 
@@ -81,10 +100,19 @@ module out_queue (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic read_clk;
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (reset | queue_rd_en),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
         if (reset)
             read_pointer <= '0;
-        else if (queue_rd_en)
+        else
             read_pointer <= read_pointer + 9'd1;
     end
 
@@ -98,9 +126,17 @@ module out_queue (
             tx_valid <= 1'b0;
     end
 
-    always_ff @(posedge clk) begin
-        if (read_arrive)
-            tx_record <= queue_rd_data;
+    logic prefetch_clk;
+
+    clock_gate u_prefetch_gate (
+        .clk         (clk),
+        .enable      (read_arrive),
+        .test_enable (scan_en),
+        .gated_clk   (prefetch_clk)
+    );
+
+    always_ff @(posedge prefetch_clk) begin
+        tx_record <= queue_rd_data;
     end
 
     always_ff @(posedge clk) begin

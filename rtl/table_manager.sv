@@ -3,6 +3,7 @@ module table_manager #(
 ) (
     input  logic               clk,
     input  logic               reset,
+    input  logic               scan_en,
 
     // bank state
     input  logic [3:0]         bank_close_any,
@@ -172,7 +173,17 @@ module table_manager #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // scan registers, clocked only around a forced close
+    logic scan_clk;
+
+    clock_gate u_scan_gate (
+        .clk         (clk),
+        .enable      (full_request | scanning | compare_valid),
+        .test_enable (scan_en),
+        .gated_clk   (scan_clk)
+    );
+
+    always_ff @(posedge scan_clk) begin
         if (full_request) begin
             scan_sensor <= full_sensor;
             scan_count <= 4'd0;
@@ -181,10 +192,13 @@ module table_manager #(
         end
     end
 
-    // the scanned time is registered before the compare, to keep the bank read mux and the
-    // 20-bit compare out of one cycle
     always_ff @(posedge clk) begin
         compare_valid <= scanning && !reset;
+    end
+
+    // the scanned time is registered before the compare, to keep the bank read mux and the
+    // 20-bit compare out of one cycle
+    always_ff @(posedge scan_clk) begin
         compare_index <= scan_count;
         compare_time <= scan_time;
         if (compare_valid && (compare_index == 4'd0 || precedes(compare_time, oldest_time))) begin
@@ -235,13 +249,25 @@ module table_manager #(
         assign land[i] = close_load & ~shifted[i] & ((i == 0) | shifted[BELOW]);
         assign advance[i] = handoff_take & (i < HANDOFF_DEPTH - 1) & held[ABOVE];
 
-        always_ff @(posedge clk) begin
+        logic         entry_clk;
+        logic [129:0] stored;
+
+        clock_gate u_clock_gate (
+            .clk         (clk),
+            .enable      (land[i] | advance[i]),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
             if (land[i]) begin
-                entry[i] <= close_word;
-            end else if (advance[i]) begin
-                entry[i] <= entry[ABOVE];
+                stored <= close_word;
+            end else begin
+                stored <= entry[ABOVE];
             end
         end
+
+        assign entry[i] = stored;
     end
 
     always_ff @(posedge clk) begin
