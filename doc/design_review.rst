@@ -10,7 +10,9 @@ layout and the sign-off configuration of run full-02; RV-9 to RV-13 from reading
 as a block hand-off, and RV-14 to RV-17 from reading release 1.0.1 the same way. RV-18 to RV-23
 come from a review of release 1.1's jump rule by a reviewer who had only the specification and
 the rule, RV-24 from running the bench on the patched RTL, and RV-25 from the kit deck's small
-cases.
+cases. RV-26 to RV-33 come from a review of release 1.2's power plan (the section Clock gating
+and power of :doc:`specification`) by a reviewer who had only the requirements and the plan,
+and RV-34 from stuck-at trials on the new enables during the RTL change.
 
 .. list-table::
    :header-rows: 1
@@ -317,9 +319,70 @@ cases.
      - The SRAM alone, as shipped, is clean through the whole extra rule set in deep and in flat mode (617 s and 1,195 s). Placed twice under one top, upright and mirrored as on the die, with nothing of the project's and cut to Metal2, Via1 and the SRAM marker, it gets 6 M2.c1 markers in deep mode at the via pair that the row decoder and its RM_IHPSG13_2P_DEC04 child both place, and none in flat mode. The merge joins 36 same-named cells of the two kit SRAMs, which hold the same shapes and do not reach the markers. The markers are therefore the kit's, in the deck's deep mode, and M2.c1 is allowed by name for that SRAM.
      - ``make kit-drc-macro``, ``make kit-drc-macro-pair``, ``make kit-drc``; run full-10
 
+   * - RV-26
+     - serious
+     - By the plan's own figures the levers reached 14.4% to 15.0% of the core, not the 15% asked: 1,905 register-cycles saved (4.57 mW at 2.4 uW, 4.44 mW with the link FIFO's words on the 100 MHz rx_clk), 1.2 mW of tree, 0.7 mW of SRAM writes, less the 43 new gates and the 200 um tree's 0.05 mW.
+     - The estimate was a hand sum; the sign-off's power run on the layout decides. On release 1.2's layout the core takes 31.047 mW against 42.957 mW (27.7% less): the registers' clock pins fell from 15.8 to 7.9 mW and the clock tree's cells from 7.35 to 4.99 mW, more than the plan counted for the tree below the gates.
+     - sign-off power and goals (``power_mw`` at most 68.591 mW); ``make power-breakdown``
+   * - RV-27
+     - serious
+     - Write skip: hit A joins entry e (E3), hit B of the same sensor allocates e in E1 with the bank full; A's write is skipped, and a forced close was said to read e from the macro after the skip with the bypass register already holding B's result, so the record would lose A.
+     - No fault as built. An eviction's close read is the allocating hit's own read, issued in the read cycle in which the skip is decided; it takes the bypass from the write register, which then holds A's result. Any read of e in the next read cycle takes the bypass from the write register, which by then holds B's result, as in release 1.1, where the macro's copy of A is overwritten before any read can use it. A datapath reset that cancels B's write clears the banks, so e is allocated and written again before any read. The plan states the rule.
+     - ``make write-skip-check``: a check bound into the engine reports any read captured from an entry whose last write was skipped; 0 in the workload, random, cluster, sorter and reset_soft runs, with 2,069 skips and 1,546 stale entries read through the bypass in the workload; ``make write-skip-check-bad`` (skip on any following write) reports 3,466
+   * - RV-28
+     - moderate
+     - The plan said each enable holds every reset of its group, but the table listed enables with no reset (link FIFO words, the engine's stages, the hand-off queue, the centroid unit); if the merge controls sat in the E2 gate's group, a merge step in a soft reset's first cycle would be counted.
+     - No fault as built: those groups are data registers that have no reset in release 1.1 either, and every valid, phase, merge and control flop (the E2 and E3 controls, wr_fresh and wr_store among them) stays on the ungated clock with its reset. The plan now says so and names the resets that the gated groups do have.
+     - bench runs ``reset_soft`` and ``reset_rst``; ``make counter-rule`` (the merge sweep over 24 reset offsets with the counters' assertion); ``make xprop`` on the final netlist
+   * - RV-29
+     - moderate
+     - Each link FIFO word gate was said to drive its 56 flops directly, since the plan said the rx_clk source has too few registers for a tree: seven times the fanout limit.
+     - No fault as built: the tree builder builds the clk tree through the test clock muxes and the gates, and each word gate's output drives a subtree of its own (for example clkbuf_0_u_core_u_link_fifo__0001_ with leaves of at most eight). The plan now says so.
+     - sign-off electrical (fanout, slew and capacitance) and clocks on release 1.2's layout
+   * - RV-30
+     - moderate
+     - The 200 um leaf diameter saves no power (7.75 against 7.80 mW at the tree stage) and reopens the SRAM lead search, the scan reorder and the leaf slew; its support was a run on release 1.1's netlist.
+     - Kept, for the clock tree's cell count. On release 1.2's placed design the tree stage builds 1,684 clk tree cells at 200 um against 3,521 at 60 um, with 377 hold cells at that stage against 423, with the SRAM leads after the trim between 0.296 and 0.449 ns; port and SRAM skew, slew and hold are the sign-off's and the own checks'.
+     - ``make cts CTS_CLUSTER_DIAMETER=60`` on release 1.2's placed design; ``make check-port-skew``; sign-off clocks and electrical
+   * - RV-31
+     - minor
+     - The hit counter's upper gate, read as "on a carry out of the low byte" alone, would keep bits 31:8 through a counter clear or rst_n (a count of 0x305 cleared reads 0x300); core_reset was not defined, and if it were the soft reset, CONTROL would clear itself.
+     - No fault as built: the upper enable is core_reset, clear_counters or the carry, and core_reset is rst_n through its synchronizer (the soft resets do not reach the CSR block's registers). The plan's table now says both.
+     - bench run ``spi`` (counter clear and read back); the locked bench's counters after ``reset_soft``
+   * - RV-32
+     - minor
+     - An enable wider than a register's load, such as the access gate opening on every SPI request, would change a register whose data input does not hold its own value (the snapshot half after a write between two reads of a counter).
+     - No fault as built: every register keeps its own load condition, so a gate that opens more often changes nothing. The plan now says so.
+     - bench run ``spi``; ``make gate-duty`` (the gates open only as often as the bounds allow)
+   * - RV-33
+     - minor
+     - The plan gave no utilization for release 1.2, and the recovered cells take it further below the 54% of the specification.
+     - Measured on release 1.2's final layout with ``make utilization`` and listed against 54%; no cell is added to raise it.
+     - ``make utilization``
+   * - RV-34
+     - moderate
+     - With ``compare_valid`` taken out of the table manager's scan gate enable, the last entry of a forced-close scan is never compared, and the close goes to the wrong entry when that entry holds the oldest time; no run of the locked bench fails.
+     - The enable keeps the term. A check bound into the table manager reports any compare made while the scan group's gate is closed.
+     - ``make gate-duty`` (cluster run: 224 compares, 0 errors); ``make gate-scan-bad`` (the term removed in a copy: the bench passes, the check reports 28)
 
 Surviving mutants
 -----------------
+
+Release 1.2's RTL draws a new set (``make bench``: 28 of 30 and 18 of 20 caught). Four
+survive: 15 and the control mutants 94 and 108, which are release 1.1's 15, 93 and 105 (the
+same changes, argued below), and 20, which is new. No mutant was drawn in a new clock gate's
+enable or in the write skip; the enables are covered outside the locked bench by
+``make gate-duty`` (an enable stuck high), ``make gate-scan-bad`` and ``make write-skip-check-bad``.
+Mutant 20 inverts rx_clk at the functional input of the link's test clock mux, so the link
+receiver and the FIFO's write side take each word on the falling edge of rx_clk. The
+interface gives rx_data valid from 4.5 ns after a rising edge until 1.0 ns after the next,
+and the falling edge, 5.0 ns after the rising one, lies in that window, so every word is taken
+the same, half a period earlier; the FIFO's Gray pointers cross into clk as before, and no
+output at the pins changes under the interface's rules. The fault is one of timing: the
+sign-off's port budgets on rx_data are checked against the rising edge on the netlist, and a
+falling-edge capture would fail them by about half a period.
+
+The rest of this section is release 1.1's draw.
 
 Five mutants of the sign-off draw outlived every bench run. One is now caught by a new case
 of the ``cluster`` run. Four cannot change an output under the rules of :doc:`interface`.

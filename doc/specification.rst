@@ -430,8 +430,10 @@ pins needs more. The SRAM clock lead is derived under Clock tree.
 Clock tree
 ----------
 
-The clk tree is built after placement with leaf clusters of at most eight sinks within
-60 um, the cells' fanout limit. No buffer distance is set. At 100 um the tree grew to 44
+The clk tree is built after placement with leaf clusters of at most eight sinks, the cells'
+fanout limit, within 200 um. At 60 um (releases 1.0 to 1.1) a leaf held 3.3 sinks on average
+and the tree 2,756 cells; at 200 um the tree stage built 1,440 with the same hold cost
+(:doc:`../runs/records/power-01`). No buffer distance is set. At 100 um the tree grew to 44
 levels and 3.3 to 4.0 ns of latency, against 12 levels and 1.9 to 2.6 ns when the tree
 builder spaces its own repeaters. The tree's cells are named, buffers and inverters of every
 size (``CTS_BUF_LIST``). Left to choose, the tree builder kept to buffers alone once the SPI
@@ -495,6 +497,148 @@ and every clock propagated.
      - 0.385 ns (u_sorter_ram_0, run full-05), limit the larger of 3% of the period and 500 ps
    * - Trunk nets and their width
      - 3 nets, at least 0.400 um on every segment against a 0.200 um minimum (run full-05)
+
+Clock gating and power (release 1.2)
+------------------------------------
+
+Release 1.2 keeps release 1.1's function and cuts the core's power, all but the pads, by at
+least 15% at the typical corner over the peak workload: from 42.957 mW to at most 36.513 mW,
+so ``power_mw`` at most 68.591 mW with the pads' 32.078 mW. The breakdown of release 1.1
+(:doc:`../runs/records/power-01`) sets the levers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Breakdown
+     - Expected saving
+     - Risk
+   * - Clock gates on the registers that have none and whose load is rare
+     - registers' clock pins 15.8 mW; 3,689 of 6,945 registers ungated (cluster engine, CSR
+       block, link FIFO, table manager, centroid unit, output queue, links), most of them
+       holding their value through the window
+     - about 4.9 mW of clock pins (2.4 uW for each register-cycle saved) and about 1.2 mW of the
+       tree below the gates, which is quiet while they are closed
+     - an enable that misses an update (a reset, soft reset, SPI write, clear or BIST step); scan
+       shift through a closed gate; the skew and hold of more gated branches
+   * - Skip the 64x64 SRAM writes that the next write to the same address overwrites
+     - the two 64x64 SRAMs 8.45 mW, enabled in 88% of cycles; 17% of their writes are
+       overwritten before any read uses them (the read takes the bypass)
+     - about 0.7 mW
+     - the new enable's timing into the macro (it must stay a registered signal), and a soft
+       reset between the two writes
+   * - Leaf clusters of 200 um in the clk tree
+     - 2,756 tree cells at 60 um, 3.3 sinks a leaf
+     - about 1,300 tree cells, and little power (7.80 against 7.75 mW at the tree stage)
+     - port and SRAM clock skew, hold
+
+Left out, because the breakdown does not support them: isolating the banks' compare inputs
+between hits (the compare operands are registers that change only with a new hit, and the
+banks' logic draws about 0.5 mW each), removing placement repair buffers at their cause
+(1.97 mW in all, 1.2 mW of it on high-fanout nets inside units, spread over about 1,300
+buffers with no dominant net; the 935 on the scan enable tree draw no dynamic power),
+suppressing 64x64 SRAM reads (only 2% are unused, and knowing which needs the banks' compare
+result, too late for the macro's enable), gating the link receiver and transmitter (their
+registers load on 43% to 50% of cycles), and leakage (0.011 mW at typical, 0.052 mW at
+slow).
+
+Every new gate is the clock gate wrapper (the kit's sg13g2_slgcp_1) with its test enable on
+scan_en, as the banks' and sorter's gates have, so scan shift clocks every flop. A gated group
+holds registers that load together. Its enable is their old load condition, or a superset of
+it built from registers, and takes in every reset, clear and SPI write that the group's
+registers have: core_reset (rst_n through its synchronizer) and the counter clear in the CSR
+block, the datapath reset in the output queue's pointers and count. The groups in the cluster
+engine, the link FIFO, the table manager and the centroid unit are data registers that have no
+reset, as in release 1.1; every valid, phase, merge and control flop stays on the ungated clock
+with its reset. Each register keeps its own load condition (its hold path stays), so a gate
+that opens more often than its register loads changes nothing. Reading a register over SPI
+needs no clock, so a counter reads the same with its gate closed. The tree builder builds the
+clk tree through the test clock muxes and the gates, so every gated net, the link FIFO's
+words on rx_clk among them, gets its own subtree with leaves of at most eight sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gate
+     - Registers (flops)
+     - Enable
+     - Duty at the peak
+   * - CSR block
+     - ``u_access_gate``
+     - read data, control, window, release delay, idle flush, snapshot (63)
+     - core_reset or the synchronized SPI request
+     - 0 in the window
+   * - CSR block
+     - ``g_counter[n]``, n = 1 to 13
+     - one event counter each (32 each)
+     - core_reset, clear_counters or the counter's increment
+     - 0.108 (clusters closed, records sent), 0 for the rest
+   * - CSR block
+     - ``g_counter[0]``, ``g_split.u_upper_gate``
+     - hit counter, bits 7:0 (8) and 31:8 (24)
+     - as above; the upper bits on core_reset, clear_counters or a carry out of the low byte
+     - 0.435 and 0.002
+   * - Link FIFO (rx_clk)
+     - ``g_word[i]``, i = 0 to 7
+     - storage word i (56 each)
+     - the write of word i
+     - 0.063 of rx_clk cycles each
+   * - Link FIFO
+     - ``u_read_hit_gate``
+     - read hit register (48)
+     - pop
+     - 0.435
+   * - Cluster engine
+     - ``u_release_gate``, ``u_probe_gate``
+     - E0 and E1 hit fields (49 each)
+     - the release handshake; the probe load
+     - 0.435
+   * - Cluster engine
+     - ``u_decision_gate``
+     - survivor index and issued tag (20)
+     - read phase with a hit in E1 (a superset of the old loads, from registers)
+     - 0.436
+   * - Cluster engine
+     - ``u_e2_gate``, ``u_e3_gate``
+     - E2 addresses and fields (58); E3 close fields (90)
+     - read phase; write phase
+     - 0.5
+   * - Cluster engine
+     - ``u_read_data_gate``, ``u_write_gate``
+     - SRAM read data (115); SRAM write address and data (134)
+     - write phase with a read in E2; read phase with a write in E3
+     - 0.434, 0.435
+   * - Table manager
+     - ``handoff[i]``, i = 0 to 2
+     - hand-off queue entry i (107 each)
+     - land or advance of entry i
+     - 0.108, 0.020, 0.004
+   * - Table manager
+     - ``u_scan_gate``
+     - forced-close scan state and oldest entry (54)
+     - full request, scanning or compare valid
+     - 0 in the window
+   * - Centroid unit
+     - ``u_close_gate``, ``u_load_gate``, ``u_rec_gate``
+     - closed cluster (107), divider operands (93), record (64)
+     - take, load, finish
+     - 0.108
+   * - Output queue
+     - ``u_prefetch_gate``, ``u_write_gate``, ``u_read_gate``, ``u_count_gate``
+     - prefetched record (64), write pointer (9), read pointer (9), count (10)
+     - read arrive; reset or write; reset or read; reset, write or read issue
+     - 0.108 to 0.203
+
+The 64x64 SRAMs' write phase enable is a register, ``wr_store``, loaded in the read phase with
+the E3 write unless the next slot writes the same address; the write data stay in the bypass
+register for the read between the two writes. A datapath soft reset that cancels the second
+write also clears the banks, so the entry that was not written is never read again.
+
+``make gate-duty`` runs the bench's workload with a counter bound into every clock gate and
+fails if any enable is high in more of the cycles than ``tests/gate_duty/bounds.tsv`` allows,
+so an enable stuck high, which changes no output, is caught outside the locked bench;
+``make gate-duty-bad`` shows it failing on a copy with one enable tied high.
 
 Resets
 ------
