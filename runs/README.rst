@@ -291,3 +291,23 @@ flow has a record in ``records/``.
      - -
      - -
      - :doc:`records/power-01`
+   * - full-12
+     - 7ff1f14
+     - releases 1.0.3 and 1.1 built today: make signoff in a clean checkout; the lock fails in both configurations, nothing else does
+     - +0.633
+     - 0
+     - +0.167 / +0.085
+     - 0 router violations in the change
+     - 0 (sign-off drc)
+     - 0.764 mm2
+     - :doc:`records/full-12`
+   * - full-13
+     - 41a283a
+     - release 1.2: make signoff in a clean checkout, SIGNOFF OPEN with the tool: row alone, 63.091 mW; the release run
+     - +0.638
+     - 0
+     - +0.164 / +0.050
+     - 0 (sign-off routing)
+     - 0 (sign-off drc)
+     - 0.736 mm2
+     - :doc:`records/full-13`
