@@ -138,6 +138,15 @@ Kit DRC
 ``make kit-drc``'s two parts run on the working build's GDS, the same layout: the rule tables
 (``make kit-drc-tables``) and the extra rule set in deep mode on one core
 (``make kit-drc-extra``, started at 16:08 UTC; it took 293 minutes on release 1.1's GDS).
+The tables ended in 3,254 s with only the 2,048 allowed metal1_pin_Offgrid markers inside
+the kit's 64x64 SRAM, as on release 1.1. At 19:02 the extra rule set had printed 223 of its
+272 rules in 173 minutes, all with 0 markers but M2.c1 with 4 (the rule allowed by name for
+the kit's 2P SRAM), and ``make kit-drc-summary`` fails, as it must, on the unfinished run.
+
+CI
+--
+
+``make ci`` in a fresh clone of 352a4c7 with an empty HOME: 32 passed, 0 failed, 19 min 18 s.
 
 Power by group and unit
 -----------------------
