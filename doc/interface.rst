@@ -101,9 +101,10 @@ link carries 50 Mhit/s.
      - 19:0
 
 The input link cannot be stalled. A hit that finds the eight-hit FIFO full is lost and
-counted in FIFO_LOST. The counts of lost hits and framing errors travel with the next hit
-written, so they reach the counters only when another hit is written, and each saturates
-at 15 between two written hits.
+counted in FIFO_LOST. Behind a hit that waits for room, ten more hits are held, eight in
+the FIFO and two in registers ahead of the sorter. The next one is lost. The counts of lost
+hits and framing errors travel with the next hit written, so they reach the counters only
+when another hit is written, and each saturates at 15 between two written hits.
 
 Output link
 -----------
@@ -180,10 +181,10 @@ rising edge still makes its read. Bits after the 32nd are ignored. Outside test 
 spi_miso is 0 while spi_cs_n is high. A read whose data is not ready at bit 16 returns
 zeros, which cannot happen at 12.5 MHz or slower.
 
-spi_cs_n must stay low for at least three clk periods after the last spi_sck edge of a
-frame and high for at least three clk periods between frames. A frame whose request is
-raised while the core is in reset, or is still being synchronized when rst_n falls, is
-discarded. A read that meets rst_n returns its value or zeros.
+spi_cs_n may rise 0 to 16 ns after the last falling edge of spi_sck in a frame, and must
+stay high for at least three clk periods between frames. A frame whose request is raised
+while the core is in reset, or is still being synchronized when rst_n falls, is discarded.
+A read that meets rst_n returns its value or zeros.
 
 Registers
 ---------
@@ -256,6 +257,11 @@ STATUS[1] and STATUS[3] hold until the next accepted BIST start or rst_n. STATUS
 done with no fail bit set. STATUS[8] and STATUS[9] show the reset that the units see,
 which is the CONTROL bit, rst_n or a running BIST. STATUS reads 0x03F6 after a passing
 BIST with both soft resets set, and 0x00F0 when the chip is idle and out of reset.
+
+WINDOW and RELEASE_DELAY may be written at any time. A new WINDOW applies to every later
+match and lapse decision, open clusters included. A new RELEASE_DELAY applies to every later
+release decision and window start, so lowering it releases held buckets at once, and
+raising it moves nothing back.
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +347,8 @@ Resets seen at the pins
 -----------------------
 
 Every reset is synchronous, so clk and rx_clk must run during rst_n and while a soft reset
-is set or cleared.
+is set or cleared. Outside resets, rx_clk may stop between hits once two rising edges have
+followed the one that sampled a hit's second beat.
 
 .. list-table::
    :header-rows: 1
@@ -367,7 +374,7 @@ is set or cleared.
    * - Datapath soft reset
      - one write to set and one to clear
      - kept, flush refused
-     - frames ignored, FIFO contents discarded and counted
+     - frames ignored and counted nowhere, FIFO contents discarded and counted in FIFO_DISCARDS, and the lost-hit and framing counts that they carry still reach FIFO_LOST and FRAMING_ERRORS
      - the record being sent is finished, then idle, queued records dropped without a count
      - unaffected
    * - spi_cs_n high
@@ -420,7 +427,7 @@ Where requests meet
    * - rst_n while the BIST runs
      - The BIST stops, every BIST_MEN falls as soon as the synchronized reset rises, and the result is cleared.
    * - Clear counters and a counted event in one cycle
-     - The event is lost.
+     - The event is lost. A COMMAND write with flush and clear counters clears the counters first, and the flush is counted.
    * - A counter read and a counted event in one cycle
      - The read returns the count before the event, and the event is counted.
    * - A high-half read with no low-half read before it

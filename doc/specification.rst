@@ -211,7 +211,7 @@ difference t - last time (mod 2^20) lies within plus or minus W, the WINDOW regi
    * - Matches
      - Outcome
    * - None
-     - the lowest free entry is allocated; if the bank is full, the entry with the oldest last time (lowest index on a tie) is closed first and counted as a forced close
+     - the lowest entry that is free, or due to close because it has lapsed or holds 31 hits, is allocated, and a cluster that it held is closed in the hit's read slot. Only when there is none is the bank full, and then the entry with the oldest last time (lowest index on a tie) is closed first and counted as a forced close.
    * - One
      - the hit joins it
    * - Several
@@ -328,6 +328,8 @@ Throughput
      - 14.4 M records/s
    * - Four-hit clusters at the input link's full rate
      - 12.5 M clusters/s
+   * - Advance of hit times at the input link's full rate
+     - up to one bucket (16 ticks) per hit on average. A faster stream makes filing wait for room, and hits are lost at the FIFO.
 
 The link FIFO holds eight hits. It covers the two synchronizer stages of each pointer and
 the cycles in which filing and readout share a bucket.
@@ -386,8 +388,9 @@ its two clock periods, so both pointer buses are bounded by 8.695 ns.
 The tx data registers run on clk and load in the cycle in which tx_clk falls, so the data
 is centred on the rising edge that the receiver samples: 8.695 ns from launch to that edge,
 1.7 ns beyond the 7.0 ns output delay. The hold check against the rising edge that
-launches no data is removed by a multicycle exception, which an assertion in ``link_tx``
-backs.
+launches no data is removed by a multicycle exception. The exception is backed by the
+testbench, which checks at the tx pins in every run that tx_data and tx_frame change only
+where tx_clk falls.
 
 In shift mode the functional D inputs of the scan flops are false paths. The scan flop
 takes SCD while SCE is high (next state SCE x SCD + !SCE x D in the kit's Liberty), and
