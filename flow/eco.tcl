@@ -100,7 +100,9 @@ proc missed {} {
 }
 
 # Shift mode holds the scan ports against clk with no tree credit, so there only hold is repaired,
-# on their input paths. The functional paths through them have several ns to spare.
+# on their input paths. The functional paths through them have several ns to spare. The capture
+# cycle also gets hold repair only: its 50 ns period leaves setup met, and its new paths are the
+# former crossings, bounded in function by the clk period, and the tester's inputs.
 set mode $::env(FLOW_MODE)
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)

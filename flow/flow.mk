@@ -153,13 +153,16 @@ FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C
 ECO_RUN = FLOW_SLOW_LIBS="$(SLOW_LIBS)" FLOW_FAST_LIBS="$(FAST_LIBS)" FLOW_REPORTS=$(FLOW_BUILD)/eco \
           PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/config.mk)"
 
-# functional mode first, then hold in shift mode on its result
+# functional mode first, then hold in the scan capture cycle and in shift mode on its result
 $(ECO_DEF): $(STAMPS)/eco.sha
 	mkdir -p $(FLOW_BUILD)/eco
 	$(ECO_RUN) FLOW_MODE=func FLOW_SDC=$(abspath constraints/func.sdc) FLOW_DB=$(ROUTED_ODB) \
 	  FLOW_ECO_DB=$(FLOW_BUILD)/eco/func.odb FLOW_ECO_DEF=$(FLOW_BUILD)/eco/func.def \
 	  $(OPENROAD_EXE) -exit -no_init -threads 8 flow/eco.tcl > $(FLOW_BUILD)/eco_func.log 2>&1 || { tail -30 $(FLOW_BUILD)/eco_func.log; exit 1; }
-	$(ECO_RUN) FLOW_MODE=shift FLOW_SDC=$(abspath constraints/shift.sdc) FLOW_DB=$(FLOW_BUILD)/eco/func.odb \
+	$(ECO_RUN) FLOW_MODE=capture FLOW_SDC=$(abspath constraints/capture.sdc) FLOW_DB=$(FLOW_BUILD)/eco/func.odb \
+	  FLOW_ECO_DB=$(FLOW_BUILD)/eco/capture.odb FLOW_ECO_DEF=$(FLOW_BUILD)/eco/capture.def \
+	  $(OPENROAD_EXE) -exit -no_init -threads 8 flow/eco.tcl > $(FLOW_BUILD)/eco_capture.log 2>&1 || { tail -30 $(FLOW_BUILD)/eco_capture.log; exit 1; }
+	$(ECO_RUN) FLOW_MODE=shift FLOW_SDC=$(abspath constraints/shift.sdc) FLOW_DB=$(FLOW_BUILD)/eco/capture.odb \
 	  FLOW_ECO_DB=$(ECO_ODB) FLOW_ECO_DEF=$@ \
 	  $(OPENROAD_EXE) -exit -no_init -threads 8 flow/eco.tcl > $(FLOW_BUILD)/eco_shift.log 2>&1 || { tail -30 $(FLOW_BUILD)/eco_shift.log; exit 1; }
 	cp $(FLOW_BUILD)/$(DESIGN).routed.sdc $(FLOW_BUILD)/$(DESIGN).eco.sdc
