@@ -81,10 +81,11 @@ own-checks:
 	done; test $$failed -eq 0
 
 # the whole build to GDS and the hand-off views, the sign-off command, then the own scripts and
-# the sorter's jump-rule checks (the model at two sizes, the bench case on the old rule)
+# the sorter's jump-rule checks (the model at two sizes, the bench case on the old rule); every
+# step runs, and the target fails if any of them failed, the sign-off command included
 signoff: final handoff
-	-$(MAKE) --no-print-directory signoff-run
 	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory model-jump || status=1; \
 	$(MAKE) --no-print-directory jump-rule-old || status=1; \
