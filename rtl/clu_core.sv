@@ -139,10 +139,6 @@ module clu_core
     logic [3:0]  free_index;
     logic        apply_lapse;
     logic        apply_flush;
-    logic [3:0]  force_select;
-    logic [3:0]  force_index;
-    logic [CLUSTERS_PER_BANK-1:0] scan_entry;
-    logic [79:0] bank_entry_time;
     logic [3:0]  bank_close_any;
     logic [15:0] bank_close_index;
     logic [3:0]  bank_any_valid;
@@ -151,10 +147,7 @@ module clu_core
     logic [3:0]  close_candidate_index;
     logic        close_busy;
     logic        flush_hold;
-    logic        scan_busy;
     logic        flush_issue;
-    logic        full_request;
-    logic [1:0]  full_sensor;
     logic        close_load;
     logic [1:0]  close_sensor;
     logic [63:0] close_sums;
@@ -432,10 +425,6 @@ module clu_core
         .apply_flush      (apply_flush),
         .lapse            (lapse),
         .sweep_select     (sweep_select[0]),
-        .force_select     (force_select[0]),
-        .force_index      (force_index),
-        .scan_entry       (scan_entry),
-        .entry_time       (bank_entry_time[19:0]),
         .entry_last_times (bank_last_times[0 +: 20*CLUSTERS_PER_BANK]),
         .close_any        (bank_close_any[0]),
         .close_index      (bank_close_index[3:0]),
@@ -479,10 +468,6 @@ module clu_core
         .apply_flush      (apply_flush),
         .lapse            (lapse),
         .sweep_select     (sweep_select[1]),
-        .force_select     (force_select[1]),
-        .force_index      (force_index),
-        .scan_entry       (scan_entry),
-        .entry_time       (bank_entry_time[39:20]),
         .entry_last_times (bank_last_times[20*CLUSTERS_PER_BANK +: 20*CLUSTERS_PER_BANK]),
         .close_any        (bank_close_any[1]),
         .close_index      (bank_close_index[7:4]),
@@ -526,10 +511,6 @@ module clu_core
         .apply_flush      (apply_flush),
         .lapse            (lapse),
         .sweep_select     (sweep_select[2]),
-        .force_select     (force_select[2]),
-        .force_index      (force_index),
-        .scan_entry       (scan_entry),
-        .entry_time       (bank_entry_time[59:40]),
         .entry_last_times (bank_last_times[40*CLUSTERS_PER_BANK +: 20*CLUSTERS_PER_BANK]),
         .close_any        (bank_close_any[2]),
         .close_index      (bank_close_index[11:8]),
@@ -573,10 +554,6 @@ module clu_core
         .apply_flush      (apply_flush),
         .lapse            (lapse),
         .sweep_select     (sweep_select[3]),
-        .force_select     (force_select[3]),
-        .force_index      (force_index),
-        .scan_entry       (scan_entry),
-        .entry_time       (bank_entry_time[79:60]),
         .entry_last_times (bank_last_times[60*CLUSTERS_PER_BANK +: 20*CLUSTERS_PER_BANK]),
         .close_any        (bank_close_any[3]),
         .close_index      (bank_close_index[15:12]),
@@ -635,10 +612,8 @@ module clu_core
         .close_candidate_index  (close_candidate_index),
         .close_busy             (close_busy),
         .flush_hold             (flush_hold),
-        .scan_busy              (scan_busy),
         .flush_issue            (flush_issue),
-        .full_request           (full_request),
-        .full_sensor            (full_sensor),
+        .forced_close           (forced_close),
         .close_load             (close_load),
         .close_sensor           (close_sensor),
         .close_sums             (close_sums),
@@ -702,7 +677,6 @@ module clu_core
         .bank_close_any         (bank_close_any),
         .bank_close_index       (bank_close_index),
         .bank_any_valid         (bank_any_valid),
-        .bank_entry_time        (bank_entry_time),
         .bank_last_times        (bank_last_times),
         .window                 (window),
         .phase_write            (phase_write),
@@ -722,19 +696,12 @@ module clu_core
         .close_busy             (close_busy),
         .flush_issue            (flush_issue),
         .flush_hold             (flush_hold),
-        .full_request           (full_request),
-        .full_sensor            (full_sensor),
-        .scan_busy              (scan_busy),
-        .scan_entry             (scan_entry),
-        .force_select           (force_select),
-        .force_index            (force_index),
         .cl_valid               (cl_valid),
         .cl_ready               (cl_ready),
         .cl_sensor              (cl_sensor),
         .cl_sums                (cl_sums),
         .cl_meta                (cl_meta),
         .engine_idle            (engine_idle),
-        .forced_close           (forced_close),
         .closed                 (closed),
         .clusters_empty         (clusters_empty)
     );

@@ -45,10 +45,6 @@ module cluster_bank #(
     // table manager
     input  logic [ENTRIES-1:0] lapse,
     input  logic               sweep_select,
-    input  logic               force_select,
-    input  logic [3:0]         force_index,
-    input  logic [ENTRIES-1:0] scan_entry,
-    output logic [19:0]        entry_time,
     output logic [20*ENTRIES-1:0] entry_last_times,
     output logic               close_any,
     output logic [3:0]         close_index,
@@ -114,11 +110,9 @@ module cluster_bank #(
     // e2 controls
     logic [ENTRIES-1:0] update_entry;
     logic [ENTRIES-1:0] free_entry;
-    logic [ENTRIES-1:0] force_entry;
     logic [ENTRIES-1:0] merge_entry;
 
     assign update_entry = decode(update_index, update_select);
-    assign force_entry = decode(force_index, force_select);
     assign free_entry = decode(free_index, free_select) | (merge_entry & {ENTRIES{update_select & update_merge}});
 
     // lapse correction for the entry written in this same cycle
@@ -192,6 +186,7 @@ module cluster_bank #(
     logic [ENTRIES-1:0] free_first;
     logic [ENTRIES-1:0] rest;
     logic [ENTRIES-1:0] rest_first;
+    logic [ENTRIES-1:0] oldest;
     logic [3:0]         select_index;
 
     assign match_first = lowest(match);
@@ -203,15 +198,17 @@ module cluster_bank #(
             select_index = encode(rest_first);
         end else if (|match) begin
             select_index = encode(match_first);
-        end else begin
+        end else if (|free) begin
             select_index = encode(free_first);
+        end else begin
+            select_index = encode(oldest);
         end
     end
 
     assign hit_match = probe_mine & (|match);
     assign hit_multiple = probe_mine & (|(match & ~match_first));
     assign hit_free = probe_mine & (|free);
-    assign hit_evict = probe_mine & (|(free_first & valid));
+    assign hit_evict = probe_mine & ((|(free_first & valid)) | ~(|free));
     assign read_index = select_index & {4{probe_mine}};
 
     always_ff @(posedge clk) begin
@@ -224,7 +221,7 @@ module cluster_bank #(
         end
     end
 
-    // shared entry mux: merge partner in the read cycle, write target in the write cycle, scan otherwise
+    // shared entry mux: merge partner in the read cycle, write target in the write cycle
     logic [ENTRIES-1:0] pick;
     logic [7:0]         pick_x_min;
     logic [7:0]         pick_x_max;
@@ -233,7 +230,7 @@ module cluster_bank #(
     logic [19:0]        pick_time;
     logic [4:0]         pick_count;
 
-    assign pick = update_entry | (rest_first & {ENTRIES{merge_select}}) | scan_entry;
+    assign pick = update_entry | (rest_first & {ENTRIES{merge_select}});
 
     always_comb begin
         pick_x_min = '0;
@@ -251,8 +248,6 @@ module cluster_bank #(
             pick_count = pick_count | (hit_count[i] & {5{pick[i]}});
         end
     end
-
-    assign entry_time = pick_time;
 
     for (genvar i = 0; i < ENTRIES; i++) begin : last_time_bus
         assign entry_last_times[20*i +: 20] = last_time[i];
@@ -384,10 +379,59 @@ module cluster_bank #(
             end else if (free_entry[i]) begin
                 valid[i] <= 1'b0;
                 closing[i] <= 1'b0;
-            end else if (valid[i] && ((apply_lapse && probe_mine && lapsed[i]) || (sweep_select && lapse[i]) || apply_flush || force_entry[i])) begin
+            end else if (valid[i] && ((apply_lapse && probe_mine && lapsed[i]) || (sweep_select && lapse[i]) || apply_flush)) begin
                 closing[i] <= 1'b1;
             end
         end
+    end
+
+    // age order of the last times
+    // One bit per pair i < j, set when entry i's last time is at or before entry j's, is updated
+    // with each write, so the entry that a full bank closes is known in the hit's own read slot.
+    // Pairs with a never-written entry hold no meaning, and a full bank has written every entry.
+    logic [ENTRIES-1:0] operand_before;
+    logic [ENTRIES-1:0] operand_at_or_before;
+    logic [ENTRIES-1:0] chosen_over [ENTRIES];
+    logic               order_clk;
+
+    always_comb begin
+        for (int j = 0; j < ENTRIES; j++) begin
+            logic [19:0] gap;
+            gap = operand_time - last_time[j];
+            operand_before[j] = gap[19];
+            operand_at_or_before[j] = gap[19] | ~(|gap);
+        end
+    end
+
+    clock_gate u_order_gate (
+        .clk         (clk),
+        .enable      (update_select),
+        .test_enable (scan_en),
+        .gated_clk   (order_clk)
+    );
+
+    for (genvar i = 0; i < ENTRIES; i++) begin : order_row
+        for (genvar j = 0; j < ENTRIES; j++) begin : order_column
+            if (i < j) begin : pair
+                logic at_or_before;
+
+                // an allocation takes the operand's time, a join or merge the later of the two
+                always_ff @(posedge order_clk) begin
+                    if (update_entry[i]) begin
+                        at_or_before <= operand_at_or_before[j] & (update_alloc | at_or_before);
+                    end else if (update_entry[j]) begin
+                        at_or_before <= ~operand_before[i] | (~update_alloc & at_or_before);
+                    end
+                end
+
+                assign chosen_over[i][j] = at_or_before;
+                assign chosen_over[j][i] = ~at_or_before;
+            end else if (i == j) begin : self
+                assign chosen_over[i][j] = 1'b1;
+            end
+        end
+
+        assign oldest[i] = &chosen_over[i];
     end
 
     // close candidates for the table manager

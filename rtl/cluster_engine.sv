@@ -59,10 +59,8 @@ module cluster_engine (
     input  logic [3:0]  close_candidate_index,
     input  logic        close_busy,
     input  logic        flush_hold,
-    input  logic        scan_busy,
     output logic        flush_issue,
-    output logic        full_request,
-    output logic [1:0]  full_sensor,
+    output logic        forced_close,
     output logic        close_load,
     output logic [1:0]  close_sensor,
     output logic [63:0] close_sums,
@@ -210,14 +208,13 @@ module cluster_engine (
     assign bank_index = bank_read_index[3:0] | bank_read_index[7:4] | bank_read_index[11:8] | bank_read_index[15:12];
 
     assign hit_slot = phase_read & e1_valid & ~e1_flush & ~e1_merging;
-    assign blocked = flush_hold | scan_busy;
+    assign blocked = flush_hold;
     assign close_free = ~close_busy;
 
     assign hit_join = hit_slot & ~blocked & any_match;
-    assign alloc = hit_slot & ~blocked & ~any_match & any_free & (~any_evict | close_free);
+    assign alloc = hit_slot & ~blocked & ~any_match & (~any_evict | close_free);
     assign evict = alloc & any_evict;
-    assign full_request = hit_slot & ~blocked & ~any_match & ~any_free;
-    assign full_sensor = e1_sensor;
+    assign forced_close = alloc & ~any_free;
     assign merge_slot = phase_read & e1_valid & e1_merging;
     assign merge_made = merge_slot & any_merge_ok;
     assign flush_issue = phase_read & e1_valid & e1_flush & ~flush_hold;

@@ -9,7 +9,6 @@ module table_manager #(
     input  logic [3:0]         bank_close_any,
     input  logic [15:0]        bank_close_index,
     input  logic [3:0]         bank_any_valid,
-    input  logic [79:0]        bank_entry_time,
     input  logic [80*ENTRIES-1:0] bank_last_times,
 
     // lapse
@@ -36,14 +35,6 @@ module table_manager #(
     input  logic               flush_issue,
     output logic               flush_hold,
 
-    // forced close
-    input  logic               full_request,
-    input  logic [1:0]         full_sensor,
-    output logic               scan_busy,
-    output logic [ENTRIES-1:0] scan_entry,
-    output logic [3:0]         force_select,
-    output logic [3:0]         force_index,
-
     // centroid unit
     output logic               cl_valid,
     input  logic               cl_ready,
@@ -53,16 +44,9 @@ module table_manager #(
 
     // status and counters
     input  logic               engine_idle,
-    output logic               forced_close,
     output logic               closed,
     output logic               clusters_empty
 );
-
-    localparam logic [3:0] LAST_ENTRY = 4'(ENTRIES - 1);
-
-    function automatic logic precedes(input logic [19:0] first, input logic [19:0] second);
-        return 1'((first - second) >> 19);
-    endfunction
 
     // one lapse unit judges the bank of the hit about to enter e1 in the write cycle, and sweeps the banks in turn
     // with the release time of the last hit issued in the read cycle
@@ -140,84 +124,6 @@ module table_manager #(
         end
     end
 
-    // oldest entry of a full bank, one entry per cycle
-    logic        scanning;
-    logic        scan_done;
-    logic        force_pending;
-    logic [1:0]  scan_sensor;
-    logic [3:0]  scan_count;
-    logic [19:0] scan_time;
-    logic        compare_valid;
-    logic [3:0]  compare_index;
-    logic [19:0] compare_time;
-    logic [19:0] oldest_time;
-    logic [3:0]  oldest_index;
-
-    assign scan_time = bank_entry_time[20*scan_sensor +: 20];
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            scanning <= 1'b0;
-            scan_done <= 1'b0;
-            force_pending <= 1'b0;
-        end else if (full_request) begin
-            scanning <= 1'b1;
-        end else if (scanning && scan_count == LAST_ENTRY) begin
-            scanning <= 1'b0;
-            scan_done <= 1'b1;
-        end else if (scan_done) begin
-            scan_done <= 1'b0;
-            force_pending <= 1'b1;
-        end else begin
-            force_pending <= 1'b0;
-        end
-    end
-
-    // scan registers, clocked only around a forced close
-    logic scan_clk;
-
-    clock_gate u_scan_gate (
-        .clk         (clk),
-        .enable      (full_request | scanning | compare_valid),
-        .test_enable (scan_en),
-        .gated_clk   (scan_clk)
-    );
-
-    always_ff @(posedge scan_clk) begin
-        if (full_request) begin
-            scan_sensor <= full_sensor;
-            scan_count <= 4'd0;
-        end else if (scanning) begin
-            scan_count <= scan_count + 4'd1;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        compare_valid <= scanning && !reset;
-    end
-
-    // the scanned time is registered before the compare, to keep the bank read mux and the
-    // 20-bit compare out of one cycle
-    always_ff @(posedge scan_clk) begin
-        compare_index <= scan_count;
-        compare_time <= scan_time;
-        if (compare_valid && (compare_index == 4'd0 || precedes(compare_time, oldest_time))) begin
-            oldest_time <= compare_time;
-            oldest_index <= compare_index;
-        end
-    end
-
-    always_comb begin
-        for (int i = 0; i < ENTRIES; i++) begin
-            scan_entry[i] = scanning & (scan_count == 4'(i));
-        end
-    end
-
-    assign scan_busy = scanning | scan_done | force_pending;
-    assign force_select = force_pending ? 4'(1 << scan_sensor) : 4'd0;
-    assign force_index = oldest_index;
-    assign forced_close = force_pending;
-
     // hand-off queue
     // three entries, so closes launched in back-to-back read slots do not stall issue while the centroid unit divides
     localparam int HANDOFF_DEPTH = 3;
@@ -282,7 +188,7 @@ module table_manager #(
     // a close launched now arrives two cycles later, so the one already in e3 counts against the room
     assign close_busy = held[HANDOFF_DEPTH-1] | (held[HANDOFF_DEPTH-2] & close_load);
     assign closed = cl_valid & cl_ready;
-    assign clusters_empty = ~(|bank_any_valid) & ~cl_valid & engine_idle & ~flush_hold & ~scan_busy;
+    assign clusters_empty = ~(|bank_any_valid) & ~cl_valid & engine_idle & ~flush_hold;
 
 endmodule
 

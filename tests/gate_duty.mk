@@ -1,10 +1,10 @@
 # Clock gates' enable duty in the bench's workload run: every gate's enable must be high in no
 # more of the cycles than its row of tests/gate_duty/bounds.tsv allows, so a gate whose enable is
 # stuck high, which changes no output, fails here (the bench itself cannot see it). The cluster
-# run, whose forced closes scan the table, checks that the table manager's scan gate is open in
-# every compare cycle (tests/gate_duty/scan_gate_check.sv).
+# run, whose banks fill, checks that a full bank's forced close takes the entry with the oldest
+# last time (tests/gate_duty/oldest_entry_check.sv).
 GATE_DUTY_BUILD = build/gate_duty
-GATE_DUTY_PROBE = tests/gate_duty/clock_gate_duty.sv tests/gate_duty/scan_gate_check.sv
+GATE_DUTY_PROBE = tests/gate_duty/clock_gate_duty.sv tests/gate_duty/oldest_entry_check.sv
 GATE_DUTY_BOUNDS = tests/gate_duty/bounds.tsv
 
 .PHONY: gate-duty gate-duty-bad
@@ -16,21 +16,23 @@ gate-duty:
 	python3 scripts/gate_duty.py $(GATE_DUTY_BUILD)/workload.log $(GATE_DUTY_BOUNDS)
 	$(GATE_DUTY_BUILD)/verilator/Vhakodate_clu_tb +test=cluster +period_ns=$(BENCH_PERIOD_NS) > $(GATE_DUTY_BUILD)/cluster.log 2>&1; \
 	  grep -qx 'BENCH PASS' $(GATE_DUTY_BUILD)/cluster.log || { echo "FAIL the cluster run did not pass"; exit 1; }; \
-	  grep '^scan gate: ' $(GATE_DUTY_BUILD)/cluster.log; grep -q '^scan gate: [1-9][0-9]* compares, 0 errors$$' $(GATE_DUTY_BUILD)/cluster.log
+	  grep '^oldest entry: ' $(GATE_DUTY_BUILD)/cluster.log; ! grep -q '^ERROR .*oldest entry' $(GATE_DUTY_BUILD)/cluster.log && \
+	  grep -q '^oldest entry: .* [1-9][0-9]* checks, 0 errors$$' $(GATE_DUTY_BUILD)/cluster.log
 
-# the scan gate's enable without the compare term, in a copy: the cluster run must report it
-GATE_SCAN_BAD = build/gate_scan_bad
-GATE_SCAN_BAD_RTL = $(addprefix $(GATE_SCAN_BAD)/src/,$(BENCH_RTL))
-.PHONY: gate-scan-bad
-gate-scan-bad:
-	rm -rf $(GATE_SCAN_BAD)/src && mkdir -p $(GATE_SCAN_BAD)/src
-	cp --parents $(BENCH_RTL) $(GATE_SCAN_BAD)/src/
-	sed -i 's/\.enable      (full_request | scanning | compare_valid),/.enable      (full_request | scanning),/' $(GATE_SCAN_BAD)/src/rtl/table_manager.sv
-	! cmp -s rtl/table_manager.sv $(GATE_SCAN_BAD)/src/rtl/table_manager.sv
-	$(MAKE) --no-print-directory BENCH_BUILD=$(GATE_SCAN_BAD) BENCH_RTL="$(GATE_SCAN_BAD_RTL)" \
-	  BENCH_FILES="$(BENCH_FILES) $(GATE_DUTY_PROBE)" $(GATE_SCAN_BAD)/verilator/Vhakodate_clu_tb
-	$(GATE_SCAN_BAD)/verilator/Vhakodate_clu_tb +test=cluster +period_ns=$(BENCH_PERIOD_NS) > $(GATE_SCAN_BAD)/cluster.log 2>&1; \
-	  grep -m1 '^ERROR .*scan gate' $(GATE_SCAN_BAD)/cluster.log && grep '^scan gate: \|BENCH' $(GATE_SCAN_BAD)/cluster.log
+# the age order's gate opened only by allocations, in a copy: joins then leave the order stale,
+# and the cluster run must report a wrong oldest entry
+ORDER_BAD = build/oldest_order_bad
+ORDER_BAD_RTL = $(addprefix $(ORDER_BAD)/src/,$(BENCH_RTL))
+.PHONY: oldest-order-bad
+oldest-order-bad:
+	rm -rf $(ORDER_BAD)/src && mkdir -p $(ORDER_BAD)/src
+	cp --parents $(BENCH_RTL) $(ORDER_BAD)/src/
+	sed -i 's/\.enable      (update_select),/.enable      (update_select \& update_alloc),/' $(ORDER_BAD)/src/rtl/cluster_bank.sv
+	! cmp -s rtl/cluster_bank.sv $(ORDER_BAD)/src/rtl/cluster_bank.sv
+	$(MAKE) --no-print-directory BENCH_BUILD=$(ORDER_BAD) BENCH_RTL="$(ORDER_BAD_RTL)" \
+	  BENCH_FILES="$(BENCH_FILES) $(GATE_DUTY_PROBE)" $(ORDER_BAD)/verilator/Vhakodate_clu_tb
+	$(ORDER_BAD)/verilator/Vhakodate_clu_tb +test=cluster +period_ns=$(BENCH_PERIOD_NS) > $(ORDER_BAD)/cluster.log 2>&1; \
+	  grep -m1 '^ERROR .*oldest entry' $(ORDER_BAD)/cluster.log && grep '^oldest entry: \|BENCH' $(ORDER_BAD)/cluster.log
 
 # the same run with one gate's enable tied high in a copy of the RTL: it must fail on that gate
 # (the upper bits of the hit counter, whose register keeps its own hold, so no output changes)
