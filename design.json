@@ -70,10 +70,10 @@
       "+test=reset_soft",
       "+test=reset_rst",
       "+test=spi",
-      "+test=bist",
-      "+test=test_mode",
+      "+test=bist,test_mode",
       "+test=reset_rst +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=jump_margin"
+      "+test=jump_margin",
+      "+test=full_bank"
     ],
     "timescale": "1ns/1ps"
   },

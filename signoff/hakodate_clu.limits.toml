@@ -36,7 +36,7 @@ period_ns = 17.39
 
 [[timing.clock]]
 name = "tx_clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 100.0
 optional = true
 
@@ -57,7 +57,7 @@ period_ns = 80.0
 
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 50.0
 
 [[timing.clock]]
@@ -93,10 +93,10 @@ modes = ["func", "bist"]
 input_ns = [0.0, 16.0]
 driver = "sg13g2_IOPadOut16mA"
 
-# scan shift at 20 MHz, ports at 40% of the period
+# scan shift and capture at 20 MHz, ports at 40% of the period
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_IOPadOut16mA"
@@ -115,6 +115,16 @@ max = 2.0
 
 [[goal]]
 figure = "bench_lost_hits"
+max = 0
+
+# the same with every bank full: four-hit clusters at the link's full rate, more than
+# CLUSTERS_PER_BANK open per sensor, so that each new cluster forces a close
+[[goal]]
+figure = "bench_full_bank_cycles_per_hit"
+max = 2.0
+
+[[goal]]
+figure = "bench_full_bank_lost_hits"
 max = 0
 
 # outline at RTL freeze: 54% of the free L-shaped core, die 2,340 x 2,500 um

@@ -90,6 +90,7 @@ module hakodate_clu_tb;
 
   real clk_period_ns = 8.695;
   real reset_ns = 160.0;
+  string run_tests = "";
   string test_name = "";
   int errors = 0;
   int entries = 0;
@@ -320,17 +321,48 @@ module hakodate_clu_tb;
     end_interval({label, ": final traffic"}, FLUSH_IDLE);
   endtask
 
-  task automatic finish_run();
+  // Each test of a run starts as it would in a run of its own: its own
+  // seed, a fresh model and rst_n at its minimum.
+  task automatic start_test(string name);
+    test_name = name;
+    seed = 32'h1;
+    foreach (name[i]) seed = seed * 33 + name[i];
+    traffic = new(seed);
+    // The smallest bank the design may have: traffic that fills none of
+    // these fills none of a larger one. The cluster test measures it.
+    entries = 8;
+    model = new(entries);
+    idle_flush_setting = 256;
+    hits_sent = 0;
+    records_seen = 0;
+    hits_recorded = 0;
+    $display("test %s", name);
+
+    // minimum reset from whatever state the chip is in
+    rst_n = 0;
+    #(reset_ns);
+    rst_n = 1;
+    wait_cycles(8);
+  endtask
+
+  task automatic end_test();
     string line;
+    bit [63:0] left[$];
+    longint unsigned left_stamps[$];
     errors += u_tx.errors;
+    u_tx.errors = 0;
     line = "";
     for (int n = 0; n < COUNTERS; n++) line = {line, $sformatf(" %s %0d", counter_name(n), model.counter[n])};
     $display("hits sent %0d, records %0d, counters since the last reset:%s", hits_sent, records_seen, line);
-    if (u_tx.records.size() != 0) fail($sformatf("%0d records left unchecked", u_tx.records.size()));
+    if (u_tx.records.size() != 0) fail($sformatf("%s: %0d records left unchecked", test_name, u_tx.records.size()));
+    u_tx.take(left, left_stamps);
     if (model.ambiguous != 0) begin
-      fail($sformatf("traffic left %0d outcomes open in the model", model.ambiguous));
+      fail($sformatf("%s: traffic left %0d outcomes open in the model", test_name, model.ambiguous));
       foreach (model.notes[i]) $display("    %s", model.notes[i]);
     end
+  endtask
+
+  task automatic finish_run();
     if (rule_check_bound) begin
       $display("counter rule: %0d datapath reset starts, %0d with a merge step in their first cycle, %0d violations",
                datapath_reset_starts, first_cycle_merge_steps, rule_violations);
@@ -341,7 +373,7 @@ module hakodate_clu_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("test %s: %0d errors", test_name, errors);
+      $display("test %s: %0d errors", run_tests, errors);
       $error("BENCH FAIL");
     end
     $finish;
@@ -588,6 +620,199 @@ module hakodate_clu_tb;
         fail($sformatf("saturated burst: %0d clk cycles for %0d hits, slower than one hit every two cycles", cycles,
                        hits));
     end
+  endtask
+
+  // wait for count records, or until the output link has been quiet for quiet_ns
+  task automatic wait_records_or_quiet(int count, real quiet_ns = 10000.0);
+    int seen;
+    realtime since;
+    seen = u_tx.records.size();
+    since = $realtime;
+    while (u_tx.records.size() < count && $realtime - since < quiet_ns) begin
+      #(200.0);
+      if (u_tx.records.size() != seen || u_tx.beat != 0) begin
+        seen = u_tx.records.size();
+        since = $realtime;
+      end
+    end
+    #(3000.0);
+  endtask
+
+  // Buckets T - 28 to T hold 15 four-hit clusters each, none touching
+  // another, and are let go by a commanded flush. A hit of bucket T goes
+  // first, so nothing is released before the flush. With a window of 255
+  // ticks no entry lapses, so once each bank holds eight open entries every
+  // allocation forces a close. A four-hit record takes 8 clk on the output
+  // link, two cycles a hit, so the figure reads 2.000 at best, and a core
+  // that keeps pace with the link only on average reads above it.
+  task automatic full_bank_burst();
+    localparam int DELAY = 28;
+    localparam int CLUSTERS = 15;
+    bit [63:0] expected[$];
+    bit [63:0] marker_closes[$];
+    bit [63:0] got[$];
+    longint unsigned stamps[$];
+    longint unsigned flush_cycle;
+    longint unsigned forced_before;
+    longint unsigned hits;
+    longint unsigned cycles;
+    longint first;
+    int order[$];
+    int closed;
+    int first_index;
+    int last_index;
+
+    configure(255, DELAY, 0);
+    forced_before = model.counter[FORCED_CLOSES];
+
+    // bucket T, then T - 28 onwards
+    first = 20'h5_0000;
+    order.push_back(0);
+    for (int j = DELAY; j > 0; j--) order.push_back(j);
+    foreach (order[n])
+      for (int c = 0; c < CLUSTERS; c++) begin
+        int j;
+        int k;
+        int x;
+        int y;
+        longint t;
+        j = order[n];
+        k = CLUSTERS * j + c;
+        x = 16 * (k % 16) + 7;
+        y = 16 * ((k / 16) % 16) + 7;
+        t = first + 16 * (DELAY - j) + c;
+        for (int i = 0; i < 4; i++)
+          send(make_hit(2'(c % 4), 8'(x + i % 2), 8'(y + i / 2), 10'(pick(1, 1023)), 20'(t)));
+      end
+    wait_link_idle();
+    wait_cycles(64);
+
+    model.drain();
+    model.run_stream();
+    model.take_records(expected);
+    flush_cycle = u_tx.cycle;
+    write_register(COMMAND, 16'h0001);
+    model.flush();
+    model.settle();
+    model.take_records(marker_closes);
+    expected = {expected, marker_closes};
+    wait_records_or_quiet(expected.size());
+    collect(got, stamps);
+    report_difference("full bank burst", expected, got);
+
+    foreach (stamps[i])
+      if (stamps[i] < flush_cycle) fail($sformatf("full bank burst: record %s before the flush", record_text(got[i])));
+    closed = stamps.size() - marker_closes.size();
+    first_index = closed / 4;
+    last_index = 3 * closed / 4;
+    $display("full bank burst: %0d records, %0d forced closes in the model, the last %0d closed at the flush marker",
+             stamps.size(), model.counter[FORCED_CLOSES] - forced_before, marker_closes.size());
+    if (closed < 16) begin
+      fail($sformatf("full bank burst: %0d records closed before the flush marker", closed));
+    end else begin
+      hits = 0;
+      for (int i = first_index + 1; i <= last_index; i++) hits += got[i][24:20];
+      cycles = stamps[last_index] - stamps[first_index];
+      $display("full bank burst: %0d hits in %0d clk cycles between records %0d and %0d", hits, cycles, first_index,
+               last_index);
+      $display("FIGURE full_bank_cycles_per_hit %0.3f", real'(cycles) / real'(hits));
+      if (cycles > 2 * hits)
+        fail($sformatf("full bank burst: %0d clk cycles for %0d hits, slower than one hit every two cycles", cycles,
+                       hits));
+    end
+    check_counters("full bank burst");
+  endtask
+
+  // 2,500 four-hit clusters, sensor after sensor, each 1 to 3 ticks after the
+  // one before, sent back to back at the input link's full rate. About 25
+  // clusters of a sensor lie within the window, so every cluster after a
+  // bank's first eight forces a close. Each lies in a 4x4 grid cell not used
+  // by the sensor's last 48, because a cluster that touched an open one could
+  // merge two entries, and an allocation soon after a merge depends on the
+  // RTL's timing. +full_bank_gap=N puts up to N idle beats after each hit, to
+  // see the rate check fail.
+  task automatic full_bank_stream();
+    localparam int EVENTS = 2500;
+    bit [63:0] expected[$];
+    bit [63:0] got[$];
+    longint unsigned stamps[$];
+    longint unsigned sent_before;
+    longint unsigned recorded_before;
+    longint unsigned forced_before;
+    longint unsigned fifo_lost_before;
+    longint unsigned fifo_lost_after;
+    longint unsigned overflow_before;
+    longint unsigned overflow_after;
+    longint lost;
+    longint t;
+    real per_us;
+    int gap_max;
+    int errors_before;
+
+    gap_max = 0;
+    void'($value$plusargs("full_bank_gap=%d", gap_max));
+    configure(200, 3, 0);
+    read_counter(FIFO_LOST, fifo_lost_before);
+    read_counter(WINDOW_OVERFLOW_DROPS, overflow_before);
+    forced_before = model.counter[FORCED_CLOSES];
+    sent_before = hits_sent;
+    recorded_before = hits_recorded;
+
+    t = 20'h6_0000;
+    for (int e = 0; e < EVENTS; e++) begin
+      int slot;
+      int x;
+      int y;
+      t += pick(1, 3);
+      slot = traffic.pick_slot(e % 4, 4096);
+      x = 4 * (slot % 64) + pick(0, 1);
+      y = 4 * (slot / 64) + pick(0, 1);
+      for (int i = 0; i < 4; i++) begin
+        send(make_hit(2'(e % 4), 8'(x + i % 2), 8'(y + i / 2), 10'(pick(1, 1023)), 20'(t)));
+        if (gap_max > 0) u_link.gap(pick(0, gap_max));
+      end
+    end
+    link_hit_times.delete();
+    watch_link = 1;
+    wait_link_idle();
+    watch_link = 0;
+
+    flush_model_records(FLUSH_COMMAND, expected);
+    wait_records_or_quiet(expected.size());
+    collect(got, stamps);
+    report_difference("full bank stream", expected, got);
+    read_counter(FIFO_LOST, fifo_lost_after);
+    read_counter(WINDOW_OVERFLOW_DROPS, overflow_after);
+
+    per_us = 0.0;
+    if (link_hit_times.size() > 1)
+      per_us = 1000.0 * (link_hit_times.size() - 1) / (link_hit_times[$] - link_hit_times[0]);
+    lost = longint'(hits_sent - sent_before) - longint'(hits_recorded - recorded_before);
+    $display("full bank stream: %0d hits at the link pins, %0.2f per us, %0d forced closes in the model",
+             link_hit_times.size(), per_us, model.counter[FORCED_CLOSES] - forced_before);
+    $display("full bank stream: fifo_lost rose by %0d and window_overflow_drops by %0d",
+             fifo_lost_after - fifo_lost_before, overflow_after - overflow_before);
+    $display("FIGURE full_bank_lost_hits %0d", lost);
+    if (per_us < 49.9)
+      fail($sformatf("full bank stream: %0.2f hits per us at the link pins, below the full rate", per_us));
+    if (lost != 0) fail($sformatf("full bank stream: %0d hits sent, %0d in records", hits_sent - sent_before,
+                                  hits_recorded - recorded_before));
+    if (fifo_lost_after != fifo_lost_before || overflow_after != overflow_before)
+      fail($sformatf("full bank stream: %0d hits lost at the link FIFO and %0d dropped by window overflow",
+                     fifo_lost_after - fifo_lost_before, overflow_after - overflow_before));
+
+    // counts that went wrong are taken from the chip, so the final interval is judged on its own
+    errors_before = errors;
+    check_counters("full bank stream");
+    if (errors != errors_before) adopt_counters('1);
+  endtask
+
+  // every bank full, in a saturated burst and at the input link's full rate
+  task automatic test_full_bank();
+    full_bank_burst();
+    full_bank_stream();
+    final_interval("full bank");
+    check_counters("full bank");
   endtask
 
   // scored random traffic over several flush intervals
@@ -1907,40 +2132,41 @@ module hakodate_clu_tb;
     check_counters("test mode");
   endtask
 
+  // +test=NAME, or several names separated by commas, run in that order in one simulation
   initial begin
+    string names[$];
+    int from;
     $timeformat(-9, 1, " ns", 12);
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    foreach (test_name[i]) seed = seed * 33 + test_name[i];
-    traffic = new(seed);
-    // The smallest bank the design may have: traffic that fills none of
-    // these fills none of a larger one. The cluster test measures it.
-    entries = 8;
-    model = new(entries);
+    if (!$value$plusargs("test=%s", run_tests)) run_tests = "workload";
+    from = 0;
+    for (int i = 0; i <= run_tests.len(); i++)
+      if (i == run_tests.len() || run_tests[i] == ",") begin
+        names.push_back(run_tests.substr(from, i - 1));
+        from = i + 1;
+      end
     u_spi.hold_ns = 3.0 * clk_period_ns + 0.5;
     u_spi.gap_ns = 3.0 * clk_period_ns + 0.5;
     reset_ns = 16.0 * (clk_period_ns > RX_PERIOD_NS ? clk_period_ns : RX_PERIOD_NS);
-    $display("test %s", test_name);
 
-    // minimum reset from whatever state the chip starts in
-    rst_n = 0;
-    #(reset_ns);
-    rst_n = 1;
-    wait_cycles(8);
-
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "sorter": test_sorter();
-      "jump_margin": test_jump_margin();
-      "cluster": test_cluster();
-      "queue_full": test_queue_full();
-      "reset_soft": test_reset_soft();
-      "reset_rst": test_reset_rst();
-      "spi": test_spi();
-      "bist": test_bist();
-      "test_mode": test_test_mode();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[n]) begin
+      start_test(names[n]);
+      case (test_name)
+        "workload": test_workload();
+        "random": test_random();
+        "sorter": test_sorter();
+        "jump_margin": test_jump_margin();
+        "cluster": test_cluster();
+        "queue_full": test_queue_full();
+        "reset_soft": test_reset_soft();
+        "reset_rst": test_reset_rst();
+        "spi": test_spi();
+        "bist": test_bist();
+        "test_mode": test_test_mode();
+        "full_bank": test_full_bank();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      end_test();
+    end
     finish_run();
   end
 
