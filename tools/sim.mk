@@ -4,7 +4,7 @@ BENCH_THREADS ?= 4
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS = 8.695
 BENCH_BUILD = build/bench
-BENCH_TESTS = workload random sorter cluster queue_full reset_soft reset_rst spi bist test_mode jump_margin
+BENCH_TESTS = workload random sorter cluster queue_full reset_soft reset_rst spi bist test_mode jump_margin full_bank
 
 BENCH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_MODELS = $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -69,8 +69,9 @@ vsim-random-start: $(BENCH_VERILATOR)
 
 # the workload run's own checks must fail on traffic that breaks them: a merge slot per cluster
 # (cycles per hit), the old window start, idle beats between hits (rate and spacing), and a window
-# that opens after the traffic
+# that opens after the traffic; the full-bank run's stream must fail below the link's full rate
 BENCH_WORKLOAD_FAULTS = bridged_blocks open_bucket=26 peak_gap=1 open_bucket=200
+BENCH_FULL_BANK_FAULTS = full_bank_gap=1
 
 .PHONY: bench-fault
 bench-fault: $(BENCH_VERILATOR)
@@ -81,6 +82,13 @@ bench-fault: $(BENCH_VERILATOR)
 	  if grep -q 'BENCH FAIL' $$log && ! grep -qx 'BENCH PASS' $$log; then \
 	    echo "workload +$$fault: fails as it must: $$(grep -m1 -E 'ERROR|fail|FAIL' $$log | cut -c1-120)"; \
 	  else echo "workload +$$fault: passed"; exit 1; fi; \
+	done
+	@for fault in $(BENCH_FULL_BANK_FAULTS); do \
+	  log=$(BENCH_BUILD)/runs/full_bank_$$(echo $$fault | tr '=' '_').log; \
+	  $(BENCH_VERILATOR) +test=full_bank +$$fault +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  if grep -q 'BENCH FAIL' $$log && ! grep -qx 'BENCH PASS' $$log; then \
+	    echo "full_bank +$$fault: fails as it must: $$(grep -m1 -E 'ERROR|fail|FAIL' $$log | cut -c1-120)"; \
+	  else echo "full_bank +$$fault: passed"; exit 1; fi; \
 	done
 
 # hand-off depth: the workload run on a copy of the RTL with a one-entry hand-off queue and on the RTL as it
