@@ -389,17 +389,30 @@ module cluster_bank #(
     // One bit per pair i < j, set when entry i's last time is at or before entry j's, is updated
     // with each write, so the entry that a full bank closes is known in the hit's own read slot.
     // Pairs with a never-written entry hold no meaning, and a full bank has written every entry.
+    // The written time is compared with the last times in the read cycle ahead of the write, which
+    // leaves them unchanged, to keep the compare off the write cycle's update path.
+    logic [19:0]        order_operand;
     logic [ENTRIES-1:0] operand_before;
     logic [ENTRIES-1:0] operand_at_or_before;
     logic [ENTRIES-1:0] chosen_over [ENTRIES];
+    logic               compare_clk;
     logic               order_clk;
 
-    always_comb begin
+    assign order_operand = merge_select ? pick_time : hit_time;
+
+    clock_gate u_compare_gate (
+        .clk         (clk),
+        .enable      (probe_mine),
+        .test_enable (scan_en),
+        .gated_clk   (compare_clk)
+    );
+
+    always_ff @(posedge compare_clk) begin
         for (int j = 0; j < ENTRIES; j++) begin
             logic [19:0] gap;
-            gap = operand_time - last_time[j];
-            operand_before[j] = gap[19];
-            operand_at_or_before[j] = gap[19] | ~(|gap);
+            gap = order_operand - last_time[j];
+            operand_before[j] <= gap[19];
+            operand_at_or_before[j] <= gap[19] | ~(|gap);
         end
     end
 
