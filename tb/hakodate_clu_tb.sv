@@ -807,10 +807,59 @@ module hakodate_clu_tb;
     if (errors != errors_before) adopt_counters('1);
   endtask
 
+  // Single-hit clusters fill every bank in bucket T, and in bucket T + 1 later hits join the
+  // first entries allocated, so their last times become the newest. A new cluster then forces a
+  // close, and in bucket T + 2 a probe beside each first hit joins its entry if it is still open.
+  // A victim taken by allocation order closes a joined entry, so the records change. The release
+  // delay holds every hit until the flush, so each join and its forced close issue back to back.
+  // The tot values are fixed, so the draws after this phase are those of the test without it.
+  task automatic full_bank_victim();
+    int alloc_time[4][$];
+    int joined[4];
+    longint unsigned forced_before;
+    longint t;
+
+    configure(255, 28, 0);
+    forced_before = model.counter[FORCED_CLOSES];
+    t = 20'h9_0000;
+    for (int e = 0; e < entries; e++) begin
+      alloc_time[0].push_back(e < 2 ? e : e - 1);
+      alloc_time[1].push_back(e);
+      alloc_time[2].push_back(e);
+      alloc_time[3].push_back(e == 0 ? 5 : (e == 1 ? 2 : e + 4));
+    end
+    joined = '{1, 3, entries - 1, 0};
+
+    // fill the banks
+    for (int s = 0; s < 4; s++)
+      for (int e = 0; e < entries; e++)
+        send(make_hit(2'(s), 8'(10 + 20 * e), 30, 10'(100 + 10 * e + s), 20'(t + alloc_time[s][e])));
+
+    // sensor 0 ties two untouched entries, sensor 3 ties entry 1 to entry 0 by a join
+    send(make_hit(3, 30, 31, 250, 20'(t + 5)));
+
+    // joins, then the forced close on the same sensor
+    for (int s = 0; s < 4; s++) begin
+      for (int e = 0; e < joined[s]; e++)
+        send(make_hit(2'(s), 8'(10 + 20 * e), 31, 10'(300 + 10 * e + s), 20'(t + 16 + e)));
+      send(make_hit(2'(s), 200, 200, 10'(700 + s), 20'(t + 31)));
+    end
+
+    // probes beside the first hits
+    for (int s = 0; s < 4; s++)
+      for (int e = 0; e < entries; e++)
+        send(make_hit(2'(s), 8'(11 + 20 * e), 30, 10'(500 + 10 * e + s), 20'(t + 32 + e)));
+
+    end_interval("full bank victim", FLUSH_COMMAND);
+    $display("full bank victim: %0d forced closes in the model", model.counter[FORCED_CLOSES] - forced_before);
+    check_counters("full bank victim");
+  endtask
+
   // every bank full, in a saturated burst and at the input link's full rate
   task automatic test_full_bank();
     full_bank_burst();
     full_bank_stream();
+    full_bank_victim();
     final_interval("full bank");
     check_counters("full bank");
   endtask
