@@ -20,7 +20,8 @@ gate-duty:
 	  grep -q '^oldest entry: .* [1-9][0-9]* checks, 0 errors$$' $(GATE_DUTY_BUILD)/cluster.log
 
 # the age order's gate opened only by allocations, in a copy: joins then leave the order stale,
-# and the cluster run must report a wrong oldest entry
+# the cluster run must report a wrong oldest entry, and the bench's full_bank run must fail on
+# its records
 ORDER_BAD = build/oldest_order_bad
 ORDER_BAD_RTL = $(addprefix $(ORDER_BAD)/src/,$(BENCH_RTL))
 .PHONY: oldest-order-bad
@@ -33,6 +34,9 @@ oldest-order-bad:
 	  BENCH_FILES="$(BENCH_FILES) $(GATE_DUTY_PROBE)" $(ORDER_BAD)/verilator/Vhakodate_clu_tb
 	$(ORDER_BAD)/verilator/Vhakodate_clu_tb +test=cluster +period_ns=$(BENCH_PERIOD_NS) > $(ORDER_BAD)/cluster.log 2>&1; \
 	  grep -m1 '^ERROR .*oldest entry' $(ORDER_BAD)/cluster.log && grep '^oldest entry: \|BENCH' $(ORDER_BAD)/cluster.log
+	$(ORDER_BAD)/verilator/Vhakodate_clu_tb +test=full_bank +period_ns=$(BENCH_PERIOD_NS) > $(ORDER_BAD)/full_bank.log 2>&1; \
+	  grep -m1 '^ERROR .*full bank victim' $(ORDER_BAD)/full_bank.log && grep -q 'BENCH FAIL' $(ORDER_BAD)/full_bank.log \
+	  && ! grep -qx 'BENCH PASS' $(ORDER_BAD)/full_bank.log
 
 # the same run with one gate's enable tied high in a copy of the RTL: it must fail on that gate
 # (the upper bits of the hit counter, whose register keeps its own hold, so no output changes)
