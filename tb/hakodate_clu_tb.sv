@@ -1360,6 +1360,24 @@ module hakodate_clu_tb;
                          record_text(got[i])));
   endtask
 
+  // A cluster on sensor 0, then a track on sensor 1 whose hits after the
+  // first all join its entry, 4 ticks apart for 116 ticks. No hit on sensor 0
+  // follows, so the sensor-0 cluster lapses only against the bucket of a
+  // joining hit, and its record must leave before the flush. The last three
+  // buckets of the track stay in the sorter until the flush.
+  task automatic lapse_by_joins(longint t);
+    bit [63:0] expected[$];
+    configure(8, 2, 0);
+    send(make_hit(0, 30, 30, 300, 20'(t)));
+    send(make_hit(0, 31, 30, 301, 20'(t + 1)));
+    for (int i = 0; i < 30; i++) send(make_hit(1, 8'(100 + i), 100, 10'(200 + i), 20'(t + 2 + 4 * i)));
+    settle();
+    model.take_records(expected);
+    if (expected.size() == 0) fail("lapse by joins: the model closes nothing before the flush");
+    check_records($sformatf("lapse by joins at 0x%05h, before the flush", 20'(t)), expected);
+    end_interval($sformatf("lapse by joins at 0x%05h", 20'(t)), FLUSH_COMMAND);
+  endtask
+
   // the cluster pipeline's directed cases
   task automatic test_cluster();
     longint t;
@@ -1486,6 +1504,7 @@ module hakodate_clu_tb;
     box_rows();
     foreach (boundaries[i]) boundary_pairs(boundaries[i]);
     foreach (lapse_bases[i]) lapse_at(lapse_bases[i]);
+    lapse_by_joins(20'h0_1c00);
 
     final_interval("cluster");
     check_counters("cluster");
