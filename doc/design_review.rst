@@ -12,7 +12,9 @@ come from a review of release 1.1's jump rule by a reviewer who had only the spe
 the rule, RV-24 from running the bench on the patched RTL, and RV-25 from the kit deck's small
 cases. RV-26 to RV-33 come from a review of release 1.2's power plan (the section Clock gating
 and power of :doc:`specification`) by a reviewer who had only the requirements and the plan,
-and RV-34 from stuck-at trials on the new enables during the RTL change.
+and RV-34 from stuck-at trials on the new enables during the RTL change. RV-35 to RV-37 are
+faults found in release 1.2 ahead of its sign-off, by traffic with full banks, by reading the
+modes against the requirements and by reading the sign-off target.
 
 .. list-table::
    :header-rows: 1
@@ -161,8 +163,8 @@ and RV-34 from stuck-at trials on the new enables during the RTL change.
    * - LF-7
      - moderate
      - Placement: the oldest-entry compare of a full bank missed the clock by 1.47 ns, through the bank read mux and a 20-bit compare.
-     - The scanned time is registered before the compare.
-     - placed timing at the slow corner
+     - Release 1.2: no compare at the decision. Each bank keeps the age order of its last times, one flop per pair, updated with each write (RV-35).
+     - placed and routed timing at the slow corner
    * - LF-8
      - moderate
      - Placement: a scan-out mux and a repair buffer added about 1.1 ns to tx_data[3:0] only, against 1.7 ns of forwarded-clock margin.
@@ -362,8 +364,23 @@ and RV-34 from stuck-at trials on the new enables during the RTL change.
    * - RV-34
      - moderate
      - With ``compare_valid`` taken out of the table manager's scan gate enable, the last entry of a forced-close scan is never compared, and the close goes to the wrong entry when that entry holds the oldest time; no run of the locked bench fails.
-     - The enable keeps the term. A check bound into the table manager reports any compare made while the scan group's gate is closed.
-     - ``make gate-duty`` (cluster run: 224 compares, 0 errors); ``make gate-scan-bad`` (the term removed in a copy: the bench passes, the check reports 28)
+     - The scan and its gate are gone (RV-35). Their successor, the age order, has its own gate, and a check bound into every bank compares the chosen oldest entry with a search over the last times whenever the bank is full.
+     - ``make gate-duty`` (cluster run: 2,156 to 3,456 checks per bank, 0 errors); ``make oldest-order-bad`` (the order gate opened only by allocations, in a copy: the bench passes, the check reports 1,074 to 1,360 errors per bank)
+   * - RV-35
+     - serious
+     - Full banks: a hit that found no match and no free entry raised a request and was not issued, while the table manager scanned the bank one entry per cycle for its oldest entry; the hit was retried in a later read slot. Each forced close cost about 11 clk cycles of issue. Four-hit clusters with every bank full took 4.65 clk cycles per hit, and at 50 Mhit/s 4,203 of 10,000 hits were dropped as window overflow and at least 114 lost at the FIFO.
+     - The oldest entry is known at the decision from the age order (LF-7), and the forced close takes the hit's own read slot. The scan, the request and the retry are gone. The other stalls of issue are the hand-off queue's back-pressure, the hold after a flush marker and a merge's extra slots, none of them a search.
+     - bench run ``full_bank`` (fails on the RTL with the scan); ``make gate-duty`` and ``make oldest-order-bad``
+   * - RV-36
+     - serious
+     - The scan capture cycle was timed in no mode. In capture the rx_clk and spi_sck flops run on clk, so every crossing is a path within clk on two branches of its tree, and the tester's inputs reach D pins. On release 1.2's routed layout, capture hold was -1.328 ns at slow and -0.641 ns at fast, at the reset synchronizers' first stages, the SPI input registers and the link's input registers.
+     - A capture mode (test_mode 1, scan_en 0) in the constraints and the sign-off configuration, with no exception between the former domains, and a hold repair round in capture in the routed ECO.
+     - sign-off timing in every mode; the ECO's capture report
+   * - RV-37
+     - moderate
+     - ``make signoff`` ignored the sign-off command's status, so a SIGNOFF FAIL left the target passing.
+     - The target fails when the command fails, and every other step still runs.
+     - ``make signoff`` exit status
 
 Surviving mutants
 -----------------

@@ -211,7 +211,7 @@ difference t - last time (mod 2^20) lies within plus or minus W, the WINDOW regi
    * - Matches
      - Outcome
    * - None
-     - the lowest entry that is free, or due to close because it has lapsed or holds 31 hits, is allocated, and a cluster that it held is closed in the hit's read slot. Only when there is none is the bank full, and then the entry with the oldest last time (lowest index on a tie) is closed first and counted as a forced close.
+     - the lowest entry that is free, or due to close because it has lapsed or holds 31 hits, is allocated, and a cluster that it held is closed in the hit's read slot. Only when there is none is the bank full, and then the entry with the oldest last time (lowest index on a tie) is closed in the hit's read slot and counted as a forced close.
    * - One
      - the hit joins it
    * - Several
@@ -244,6 +244,12 @@ The core issues at most one hit every two clk cycles.
 Each single-port macro reads on even cycles and writes on odd cycles. A hit two cycles
 behind another sees the bank flops already updated in E2 and the sums through the E3
 bypass. A merge stalls issue for one slot per extra entry while that entry is read.
+
+Each bank keeps the age order of its entries' last times, one flop per pair of entries, set
+when the lower entry's last time is at or before the higher one's. A write to an entry
+updates its pairs in E2 from a compare of the written time with the other entries' last
+times. The oldest entry of a full bank is therefore known when the hit is decided in E1, and
+a forced close, like the eviction of a lapsed entry, takes no read slot beyond the hit's own.
 
 An entry is closed when its count reaches 31, when it lapses, when the bank needs it for a
 forced close, or at a flush marker once every earlier hit has been written. After a flush
@@ -380,6 +386,10 @@ Clocks and modes
      - 1
      - 1
      - clk at 50 ns clocks every flop through the test clock muxes, tx_clk at 100 ns
+   * - ``capture``
+     - 1
+     - 0
+     - as shift, with every flop taking its functional input
 
 The rx_clk and spi_sck domains cross into clk through the Gray-pointer FIFO and through a
 level request and acknowledge with held data. Every crossing is bounded by the smaller of
@@ -398,6 +408,12 @@ the mode holds scan_en high on every edge, so nothing that arrives at D is captu
 as paths, they would have had hold buffers for the shift clock added to the functional
 inputs. The scan shift simulation through all four chains of the final netlist, and its
 fault case with the scan enable of one flop tied low, show that the chains take SCD.
+
+The capture mode is the capture cycle of every scan pattern. The rx_clk and spi_sck flops
+run on clk there, so each crossing becomes a path that clk launches and captures on two
+branches of its tree, and the mode has no exception between the former domains. Setup and
+hold are timed at the slow and fast corners, with the tester's port timing of shift mode, and
+the layout's last repair rounds fix hold in this mode as well as in shift mode.
 
 .. list-table::
    :header-rows: 1
@@ -617,11 +633,11 @@ words on rx_clk among them, gets its own subtree with leaves of at most eight si
      - hand-off queue entry i (107 each)
      - land or advance of entry i
      - 0.108, 0.020, 0.004
-   * - Table manager
-     - ``u_scan_gate``
-     - forced-close scan state and oldest entry (54)
-     - full request, scanning or compare valid
-     - 0 in the window
+   * - Cluster bank
+     - ``u_order_gate``
+     - age order of the last times (28)
+     - a write to the bank's entries
+     - 0.046 over the workload run
    * - Centroid unit
      - ``u_close_gate``, ``u_load_gate``, ``u_rec_gate``
      - closed cluster (107), divider operands (93), record (64)
