@@ -656,7 +656,7 @@ write also clears the banks, so the entry that was not written is never read aga
 
 ``make gate-duty`` runs the bench's workload with a counter bound into every clock gate and
 fails if any enable is high in more of the cycles than ``tests/gate_duty/bounds.tsv`` allows,
-so an enable stuck high, which changes no output, is caught outside the locked bench;
+so an enable stuck high, which changes no output, is caught outside the bench;
 ``make gate-duty-bad`` shows it failing on a copy with one enable tied high.
 
 Resets
