@@ -855,11 +855,64 @@ module hakodate_clu_tb;
     check_counters("full bank victim");
   endtask
 
+  // Each sensor has a bucket of its own from start, so the order within it is the order sent.
+  // Entry e is allocated at start, or a tick later where late[e] is set, and joined again at the
+  // same time from the highest entry down, so every pair is written from both sides. Allocations
+  // at later times then force a close each, and after every close a probe at its own entry's
+  // time joins each entry that must still be open. An entry closed out of turn shows as a probe
+  // that opens a cluster of its own. A bucket takes 52 hits of its 64 slots.
+  task automatic full_bank_tie_case(string label, longint start, bit [MAX_ENTRIES-1:0] late);
+    for (int s = 0; s < 4; s++) begin
+      longint t;
+      int order[$];
+      t = start + 16 * s;
+
+      // oldest last time first, lowest index on a tie
+      for (int e = 0; e < entries; e++) if (!late[e]) order.push_back(e);
+      for (int e = 0; e < entries; e++) if (late[e]) order.push_back(e);
+
+      for (int e = 0; e < entries; e++)
+        send(make_hit(2'(s), 8'(10 + 20 * e), 40, 10'(100 + 10 * e + s), 20'(t + late[e])));
+      for (int e = entries - 1; e >= 0; e--)
+        send(make_hit(2'(s), 8'(10 + 20 * e), 41, 10'(200 + 10 * e + s), 20'(t + late[e])));
+
+      // forced closes and probes
+      for (int n = 0; n < entries; n++) begin
+        send(make_hit(2'(s), 8'(10 + 20 * n), 200, 10'(600 + 10 * n + s), 20'(t + 2 + n)));
+        for (int k = n + 1; k < entries; k++)
+          send(make_hit(2'(s), 8'(11 + 20 * order[k]), 40, 10'(400 + 10 * order[k] + s), 20'(t + late[order[k]])));
+      end
+    end
+    end_interval(label, FLUSH_COMMAND);
+  endtask
+
+  // Full banks whose forced closes are decided on ties of the last time and on a tick's
+  // difference, at an even and at an odd tick. One case ties all entries, and two put alternate
+  // entries a tick later, the odd ones and then the even ones.
+  task automatic full_bank_ties();
+    longint unsigned forced_before;
+
+    configure(255, 28, 0);
+    forced_before = model.counter[FORCED_CLOSES];
+    for (int parity = 0; parity < 2; parity++) begin
+      longint start;
+      string tick;
+      start = 20'hA_0000 + 20'h400 * parity + parity;
+      tick = parity == 0 ? "even" : "odd";
+      full_bank_tie_case({"full bank ties: one ", tick, " tick"}, start, '0);
+      full_bank_tie_case({"full bank ties: odd entries a tick after an ", tick, " one"}, start + 20'h100, 16'h00aa);
+      full_bank_tie_case({"full bank ties: even entries a tick after an ", tick, " one"}, start + 20'h200, 16'h0055);
+    end
+    $display("full bank ties: %0d forced closes in the model", model.counter[FORCED_CLOSES] - forced_before);
+    check_counters("full bank ties");
+  endtask
+
   // every bank full, in a saturated burst and at the input link's full rate
   task automatic test_full_bank();
     full_bank_burst();
     full_bank_stream();
     full_bank_victim();
+    full_bank_ties();
     final_interval("full bank");
     check_counters("full bank");
   endtask
