@@ -385,11 +385,19 @@ modes against the requirements and by reading the sign-off target.
 Surviving mutants
 -----------------
 
-Release 1.2's RTL draws a new set (``make bench``: 28 of 30 and 18 of 20 caught). Four
-survive: 15 and the control mutants 94 and 108, which are release 1.1's 15, 93 and 105 (the
-same changes, argued below), and 20, which is new. No mutant was drawn in a new clock gate's
-enable or in the write skip; the enables are covered outside the locked bench by
-``make gate-duty`` (an enable stuck high), ``make gate-scan-bad`` and ``make write-skip-check-bad``.
+Release 1.2's RTL, with the age order of RV-35, draws a new set (run full-15: 28 of 30 and
+17 of 20 caught). Five survive: 15, 94, 107 and 109, which are release 1.1's 15, 93, 105 and
+107 (the same changes, argued below), and 20, argued here. Two survivors of the set's earlier
+runs have better tests. Mutant 106 (``hit_join`` inverted in the enable of ``issued_tag``,
+release 1.1's 104) was caught by a hit waiting behind a forced close until the forced close
+stopped waiting, and is now caught by the cluster run's case in which only joins move rt
+forward. Mutant 29 (bit 0 of entry 6's last time inverted in bank 3's age order compare) is
+caught by the full_bank run's ties, at even and odd ticks and one tick apart, which catch the
+same fault at each of the 32 bank and entry places. The one mutant drawn in a clock gate's
+enable (96, the hand-off queue's) is caught. The enables are also covered outside the bench
+by ``make gate-duty`` (an enable stuck high), ``make oldest-order-bad`` and
+``make write-skip-check-bad``.
+
 Mutant 20 inverts rx_clk at the functional input of the link's test clock mux, so the link
 receiver and the FIFO's write side take each word on the falling edge of rx_clk. The
 interface gives rx_data valid from 4.5 ns after a rising edge until 1.0 ns after the next,

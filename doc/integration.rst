@@ -275,14 +275,16 @@ Test mode pins
 --------------
 
 test_mode and scan_en must be tied low on the board in operation. On a tester, shift mode
-holds both high and runs clk at 50 ns or slower (tx_clk at 100 ns).
+holds both high and runs clk at 50 ns or slower (tx_clk at 100 ns). The capture cycle of each
+pattern holds test_mode high and scan_en low, with the same clock and the same timing at the
+pins, and every flop then takes its functional input on clk.
 
 .. list-table::
    :header-rows: 1
 
    * - Signals
      - Reference
-     - Timing at the pins in shift mode
+     - Timing at the pins in shift and capture
    * - rst_n, rx_frame, rx_data[23:0], spi_cs_n, spi_mosi
      - rising edge of clk
      - change between 0 and 20 ns after the edge
@@ -293,8 +295,8 @@ holds both high and runs clk at 50 ns or slower (tx_clk at 100 ns).
      - falling edge of clk
      - stable from 20 ns before the falling edge until that edge
 
-Chain n shifts from rx_data[n] to tx_data[n] (n = 0 to 3). Each chain holds
-1,720 flops.
+Chain n shifts from rx_data[n] to tx_data[n] (n = 0 to 3). The chains hold 1,748, 1,748,
+1,748 and 1,747 flops.
 
 Analog notch
 ------------
@@ -333,19 +335,19 @@ as well.
 Spare cells
 -----------
 
-The layout carries 65 groups of spare cells for metal-only changes, each with three
+The layout carries groups of spare cells for metal-only changes, each with three
 sg13g2_inv_1, two sg13g2_nand2_1, two sg13g2_nor2_1, a sg13g2_mux2_1, a sg13g2_a21o_1, a
 sg13g2_a22oi_1, a sg13g2_sdfrbpq_1 and their tie cells (three sg13g2_tielo and one
-sg13g2_tiehi): 975 cells, 11,676 um2. Groups stand about 230 um apart over the rows and
-115 um apart over the bank field and the sorter channels. Every instance is named
+sg13g2_tiehi). Release 1.2 has 61 groups, 915 cells and 10,957 um2. Groups stand about
+230 um apart over the rows and 115 um apart over the bank field and the sorter channels. Every instance is named
 ``spare_g<group>_<cell>_<index>``. The gates' inputs are tied low (the NAND2 and AND-OR
 inputs too, so their outputs are constant), their outputs are open, and they are
 dont_touch. The spare flops' clock pins are on the clk tree (a leaf of the tree, balanced
 with their neighbours); D, SCD and SCE are tied low and RESET_B high, Q is open, and they
 are on no scan chain. A change reconnects a spare's inputs from its tie cell to the nets
 that it needs, on metal only. :doc:`spare_cells` lists every spare with its master, place
-and the nets that a used spare joins, generated from release 1.1's final layout by ``make
-eco-spare-table``.
+and the nets that a used spare joins, generated from release 1.2's final layout by ``make
+spare-table``.
 
 Release 1.1
 -----------

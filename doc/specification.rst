@@ -1067,13 +1067,13 @@ The sorter holds a count and a tag per bucket in flops (736 flops), and the tabl
 holds the three-entry close queue, so both lie above the first estimate. The link and
 output units lie below it.
 
-Release 1.2's clock gates replace the load multiplexers of the registers behind them, so
-synthesis at N = 8 gives 30,312 cells: cluster_bank 3,232 to 3,282 each (13,005 in all),
-time_sorter 3,626, cluster_engine 3,019, table_manager 2,929, csr_block 2,707, mbist
-1,536, centroid_unit 1,196, link_fifo 1,057, pads and top-level logic 367, and out_queue,
-link_tx, link_rx and spi_target 217, 293, 195 and 165. N = 9 would come nearer to 32,000
-cells (about 31,550), but it changes the banks' capacity and so the function that release
-1.2 keeps from release 1.1, so N stays 8.
+Release 1.2's clock gates replace the load multiplexers of the registers behind them, and
+each bank adds the age order of its last times (28 pair flops, eight compares of the written
+time and their 16 result flops). Synthesis at N = 8 gives 33,672 cells: cluster_bank 4,151
+to 4,180 each (16,655 in all), time_sorter 3,629, cluster_engine 3,022, csr_block 2,685,
+table_manager 2,625, mbist 1,530, centroid_unit 1,201, link_fifo 1,065, pads and top-level
+logic 383, and out_queue, link_tx, link_rx and spi_target 217, 300, 195 and 165. The age
+order grows with N x (N - 1) / 2, so N = 8 stays the nearest to 32,000 cells.
 
 Outline
 -------

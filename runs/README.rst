@@ -311,3 +311,33 @@ flow has a record in ``records/``.
      - 0 (sign-off drc)
      - 0.736 mm2
      - :doc:`records/full-13`
+   * - full-14a
+     - 7e6834b
+     - the forced close in the hit's slot, first version: working build to the routed ECO (the age order's compare in the write cycle)
+     - -0.815 before the ECO, +0.202 after
+     - -
+     - +0.184 / +0.087
+     - -
+     - -
+     - -
+     - :doc:`records/full-14`
+   * - full-14
+     - 0402c4c
+     - release 1.2 with the age order and the capture mode: make signoff in a clean checkout, SIGNOFF OPEN with the tool: row alone, 64.531 mW
+     - +0.098
+     - 0
+     - +0.274 / +0.085
+     - 0 (sign-off routing)
+     - 0 (sign-off drc)
+     - 0.783 mm2
+     - :doc:`records/full-14`
+   * - full-15
+     - cb1951b
+     - release 1.2's closing run: make signoff in a clean checkout, the same DEF as full-14, SIGNOFF OPEN with the tool: row alone; the release run
+     - +0.098
+     - 0
+     - +0.274 / +0.085
+     - 0 (sign-off routing)
+     - 0 (sign-off drc)
+     - 0.783 mm2
+     - :doc:`records/full-15`
