@@ -72,14 +72,18 @@ on the same tree, exited 0.
 Kit DRC
 -------
 
-``make kit-drc`` runs on the GDS of the working build of 0b91559, which
-``scripts/gds_same.py`` finds the same layout as full-14's, whose DEF full-15 rebuilt byte for
-byte. The tables ended in 2,249 s with only the 2,048 allowed metal1_pin_Offgrid markers inside the
-kit's 64x64 SRAM. The extra
-rule set (deep mode, one core), started at 01:30 UTC, had printed 227 of its 272 rules at 04:08,
-all with 0 markers but M2.c1 with 4, the rule allowed by name for the kit's 2P SRAM.
+``make kit-drc`` ran on the GDS of the working build of 0b91559, which
+``scripts/gds_same.py`` finds the same layout as full-15's (``same layout``). The tables ended
+in 2,249 s and the extra rule set (deep mode, one core) in 169 minutes, from 01:30 to 04:19 UTC.
+``make kit-drc-summary`` passes::
+
+    extra rules: 284 of 272 rules printed, 4 markers, finished after 168.7 min
+    allowed  M2.c1                       4 in RM_IHPSG13_2P_512x32_c2_bm_bist      first at (742.75, 1885.37) in RM_IHPSG13_2P_ROWDEC7
+    allowed  metal1_pin_Offgrid       2048 in RM_IHPSG13_1P_64x64_c2_bm_bist       first at (1933.57, 1777.08) in RM_IHPSG13_1P_BLDRV
+    2 reports, 2 rule and cell pairs with markers, 0 not allowed
 
 CI
 --
 
-CI_LINE
+``make ci`` (``.ci/run``) in a fresh clone of 160827e with an empty HOME, on ten cores: 31 passed,
+0 failed, 24 min 39 s. The commits after it change the README and this record only.
