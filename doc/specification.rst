@@ -246,9 +246,9 @@ behind another sees the bank flops already updated in E2 and the sums through th
 bypass. A merge stalls issue for one slot per extra entry while that entry is read.
 
 Each bank keeps the age order of its entries' last times, one flop per pair of entries, set
-when the lower entry's last time is at or before the higher one's. A write to an entry
-updates its pairs in E2 from a compare of the written time with the other entries' last
-times. The oldest entry of a full bank is therefore known when the hit is decided in E1, and
+when the lower entry's last time is at or before the higher one's. The written time (the
+hit's, or a merge partner's) is compared with every last time in E1 and the results are
+registered, and the write updates the entry's pairs in E2. The oldest entry of a full bank is therefore known when the hit is decided in E1, and
 a forced close, like the eviction of a lapsed entry, takes no read slot beyond the hit's own.
 
 An entry is closed when its count reaches 31, when it lapses, when the bank needs it for a
@@ -634,10 +634,10 @@ words on rx_clk among them, gets its own subtree with leaves of at most eight si
      - land or advance of entry i
      - 0.108, 0.020, 0.004
    * - Cluster bank
-     - ``u_order_gate``
-     - age order of the last times (28)
-     - a write to the bank's entries
-     - 0.046 over the workload run
+     - ``u_order_gate``, ``u_compare_gate``
+     - age order of the last times (28); compare results (16)
+     - a write to the bank's entries; the bank's hit in E1
+     - 0.046 and 0.10 over the workload run
    * - Centroid unit
      - ``u_close_gate``, ``u_load_gate``, ``u_rec_gate``
      - closed cluster (107), divider operands (93), record (64)
