@@ -86,4 +86,4 @@ CI
 --
 
 ``make ci`` (``.ci/run``) in a fresh clone of 160827e with an empty HOME, on ten cores: 31 passed,
-0 failed, 24 min 39 s. The commits after it change the README and this record only.
+0 failed, 24 min 39 s. The commits after it change documents only.
