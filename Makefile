@@ -18,6 +18,7 @@ include flow/metal.mk
 include tests/jump_rule.mk
 include tests/gate_duty.mk
 include tests/write_skip.mk
+include tests/flush_marker.mk
 
 # libraries for the project's own timing reads
 CHECK_LIBS = $(SLOW_LIBS)
@@ -51,7 +52,7 @@ check-placed-bad: $(PLACED_DEF)
 	done
 
 # the landing checks; each step runs even when an earlier one failed, and the summary line counts them
-CI_STEPS = bench synth place check-placed check-placed-bad equivalence early check_floorplan check_floorplan_bad scan-chains-bad check-signal-layers-bad utilization-placed utilization-bad check-em-fault ir-report-fault bench-fault counter-rule counter-rule-fault clear-noise-log-bad check-ndr-spacing-bad pad-edge-table-bad kit-drc-summary-cell kit-drc-m2-modes-bad seal-corner-drc-bad gds-same-bad jump-rule-old gate-duty gate-duty-bad oldest-order-bad write-skip-check write-skip-check-bad
+CI_STEPS = bench synth place check-placed check-placed-bad equivalence early check_floorplan check_floorplan_bad scan-chains-bad check-signal-layers-bad utilization-placed utilization-bad check-em-fault ir-report-fault bench-fault counter-rule counter-rule-fault clear-noise-log-bad check-ndr-spacing-bad pad-edge-table-bad kit-drc-summary-cell kit-drc-m2-modes-bad seal-corner-drc-bad gds-same-bad jump-rule-old gate-duty gate-duty-bad oldest-order-bad write-skip-check write-skip-check-bad flush-count-inverted
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -997,6 +997,76 @@ module hakodate_clu_tb;
     check_counters("random");
   endtask
 
+  // A commanded flush drains a backlog of two 16-hit blocks per bucket, held
+  // by the release delay, while the next hits are filed. They lie beside
+  // three held blocks and within the window of their hits, so they would
+  // join those clusters if they passed the marker. The last pair takes a
+  // jump while the marker is still due.
+  task automatic hits_during_flush(string label, longint first_bucket);
+    bit [63:0] backlog[$];
+    bit [63:0] later[$];
+    bit [63:0] got[$];
+    bit [63:0] got_backlog[$];
+    bit [63:0] got_later[$];
+    longint unsigned stamps[$];
+    longint unsigned sent_cycle;
+    longint last_start;
+    int delay;
+    int halfway;
+
+    delay = 8;
+    configure(8, delay, 0);
+    last_start = 16 * (first_bucket + delay);
+
+    // backlog, newest bucket first so that the window starts at first_bucket
+    for (int n = 0; n <= delay; n++) begin
+      int offset;
+      offset = n == 0 ? delay : n - 1;
+      for (int i = 0; i < 32; i++)
+        send(make_hit(2'((offset + 2 * (i / 16)) % 4), 8'(10 + 20 * offset + i % 4),
+                      8'(40 + 80 * (i / 16) + (i % 16) / 4), 10'(pick(20, 700)),
+                      20'(16 * (first_bucket + offset) + (i % 16) / 4)));
+    end
+    settle();
+
+    write_register(COMMAND, 16'h0001);
+    model.flush();
+    model.take_records(backlog);
+
+    // beside the blocks of the last, middle and first buckets, then the jump
+    send(make_hit(0, 8'(10 + 20 * delay + 4), 40, 310, 20'(last_start + 5)));
+    send(make_hit(0, 8'(10 + 20 * delay + 4), 41, 320, 20'(last_start + 6)));
+    send(make_hit(2, 89, 122, 330, 20'(16 * (first_bucket + 4) + 6)));
+    send(make_hit(2, 89, 123, 340, 20'(16 * (first_bucket + 4) + 7)));
+    send(make_hit(0, 14, 43, 350, 20'(16 * first_bucket + 4)));
+    send(make_hit(1, 200, 200, 360, 20'(last_start + 700)));
+    send(make_hit(1, 201, 200, 370, 20'(last_start + 701)));
+    wait_link_idle();
+    sent_cycle = u_tx.cycle;
+
+    flush_model_records(FLUSH_COMMAND, later);
+    wait_records(backlog.size() + later.size());
+    collect(got, stamps);
+    foreach (got[i])
+      if (i < backlog.size()) got_backlog.push_back(got[i]);
+      else got_later.push_back(got[i]);
+    report_difference({label, ": records of the flushed backlog"}, backlog, got_backlog);
+    report_difference({label, ": records of the hits after the flush"}, later, got_later);
+
+    // The case tests nothing unless those hits met the drain. Half of the
+    // flush's records must still be ahead when they have left the link.
+    halfway = backlog.size() / 2;
+    if (stamps.size() <= halfway) begin
+      fail($sformatf("%s: %0d records, too few to tell whether the hits met the drain", label, stamps.size()));
+    end else begin
+      $display("%s: hits after the flush sent by cycle %0d, record %0d of the flush's %0d left at cycle %0d",
+               label, sent_cycle, halfway, backlog.size(), stamps[halfway]);
+      if (sent_cycle >= stamps[halfway])
+        fail($sformatf("%s: the hits after the flush left the link at cycle %0d, after record %0d of %0d (cycle %0d), %s",
+                       label, sent_cycle, halfway, backlog.size(), stamps[halfway], "so they missed the drain"));
+    end
+  endtask
+
   // the time sorter's directed cases
   task automatic test_sorter();
     bit [63:0] expected[$];
@@ -1174,6 +1244,8 @@ module hakodate_clu_tb;
     settle(8000.0);
     model.set_release_hold(0);
     end_interval("window overflow while a release waits", FLUSH_COMMAND);
+
+    hits_during_flush("hits during a flush", 'hd00);
 
     final_interval("sorter");
     check_counters("sorter");
