@@ -52,7 +52,7 @@ check-placed-bad: $(PLACED_DEF)
 	done
 
 # the landing checks; each step runs even when an earlier one failed, and the summary line counts them
-CI_STEPS = bench synth place check-placed check-placed-bad equivalence early check_floorplan check_floorplan_bad scan-chains-bad check-signal-layers-bad utilization-placed utilization-bad check-em-fault ir-report-fault bench-fault counter-rule counter-rule-fault clear-noise-log-bad check-ndr-spacing-bad pad-edge-table-bad kit-drc-summary-cell kit-drc-m2-modes-bad seal-corner-drc-bad gds-same-bad jump-rule-old gate-duty gate-duty-bad oldest-order-bad write-skip-check write-skip-check-bad flush-count-inverted
+CI_STEPS = bench synth place check-placed check-placed-bad equivalence early check_floorplan check_floorplan_bad scan-chains-bad check-signal-layers-bad utilization-placed utilization-bad check-em-fault ir-report-fault bench-fault counter-rule counter-rule-fault clear-noise-log-bad check-ndr-spacing-bad pad-edge-table-bad kit-drc-summary-cell kit-drc-m2-modes-bad seal-corner-drc-bad gds-same-bad jump-rule-old gate-duty gate-duty-bad oldest-order-bad write-skip-check write-skip-check-bad flush-count-inverted check-topmetal2-space-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -66,7 +66,7 @@ ci:
 	test $$failed -eq 0
 
 # the project's own sign-off scripts, on the final layout and the sign-off run's results
-OWN_CHECKS = check-em ir-report check-clock-trunk check-port-skew check-signal-layers scan-sim xprop bist-final utilization clear-nets clear-noise-log check-ndr-spacing
+OWN_CHECKS = check-em ir-report check-clock-trunk check-port-skew check-signal-layers scan-sim xprop bist-final utilization clear-nets clear-noise-log check-ndr-spacing check-topmetal2-space
 
 # no routed signal wire above Metal5, the stand-in for the sign-off layer check that also counts the bond pads
 check-signal-layers:

@@ -72,7 +72,7 @@ check-port-skew-fault:
 # an hour. Its extra rule set (sg13g2_maximal.drc) is one part that runs on one core in either of
 # its modes (deep, the default, or flat), so it is started on its own, with the switches that the
 # runner gives it and each printed rule line stamped with the time, and its progress is reported
-# even if it has not finished. Recommended rules are left out.
+# even if it has not finished. The kit's recommended rules run too.
 KIT_DRC_DIR = build/checks/kit_drc
 KIT_DRC_ALLOWED = metal1_pin_Offgrid:RM_IHPSG13_1P_64x64_c2_bm_bist M2.c1:RM_IHPSG13_2P_512x32_c2_bm_bist
 KIT_DRC_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
@@ -84,7 +84,7 @@ KIT_DRC_SWITCHES = -rd drc_json_default=$(KIT_DRC_DECKS)/rule_decks/sg13g2_tech_
   -rd drc_json=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json \
   -rd precheck_drc=false -rd disable_extra_rules=false -rd no_feol=true -rd no_beol=true -rd no_offgrid=false \
   -rd no_angle=false -rd density_sanity=false -rd density=true -rd no_forbidden=true -rd no_pin=true \
-  -rd no_recommended=true -rd topcell=hakodate_clu -rd tables=sg13g2_maximal
+  -rd no_recommended=false -rd topcell=hakodate_clu -rd tables=sg13g2_maximal
 STAMP_LINES = python3 -u -c 'import sys, time; [print(time.strftime("%Y-%m-%d %H:%M:%S"), line.replace("\r", ""), end="", flush=True) for line in sys.stdin]'
 
 .PHONY: kit-drc kit-drc-tables kit-drc-extra kit-drc-summary
@@ -95,7 +95,7 @@ kit-drc-tables: $(FINAL_GDS)
 	rm -rf $(KIT_DRC_DIR)/tables && mkdir -p $(KIT_DRC_DIR)/tables && rm -f $(KIT_DRC_DIR)/*.lyrdb $(KIT_DRC_DIR)/*.log
 	python3 $(KIT_DRC_DECKS)/run_drc.py --path=$(abspath $(FINAL_GDS)) \
 	  --topcell=hakodate_clu --run_dir=$(abspath $(KIT_DRC_DIR))/tables --mp=$(KIT_DRC_PARTS) --density_thr=8 \
-	  --no_recommended --disable_extra_rules > $(KIT_DRC_DIR)/tables/run.log 2>&1; tail -3 $(KIT_DRC_DIR)/tables/run.log
+	  --disable_extra_rules > $(KIT_DRC_DIR)/tables/run.log 2>&1; tail -3 $(KIT_DRC_DIR)/tables/run.log
 
 kit-drc-extra: $(FINAL_GDS)
 	rm -rf $(KIT_DRC_EXTRA_DIR) && mkdir -p $(KIT_DRC_EXTRA_DIR)
@@ -109,6 +109,22 @@ kit-drc-extra: $(FINAL_GDS)
 kit-drc-summary:
 	python3 scripts/drc_summary.py $(KIT_DRC_DIR)/tables $(FINAL_GDS) --allow $(KIT_DRC_ALLOWED) \
 	  --extra $(KIT_DRC_EXTRA_DIR) --extra-deck $(KIT_DRC_DECKS)/rule_decks/sg13g2_maximal.drc
+
+# TM2.bR, 5 um of space beside a TopMetal2 line wider than 5 um over a run of more than 50 um, a
+# recommended rule of the kit. The kit's deck compares TopMetal2 with its own wide part with
+# shielding on, so two wide lines hide each other and the deck finds no such pair; this check
+# measures the rule's words without shielding.
+WIDE_LINE_SPACE = python3 scripts/wide_line_space.py --rule TM2.bR --layer 134/0 --exclude 27/0 --width 5.0 --run 50.0 --space 5.0
+.PHONY: check-topmetal2-space check-topmetal2-space-bad
+check-topmetal2-space: $(FINAL_GDS)
+	$(WIDE_LINE_SPACE) $(FINAL_GDS)
+
+# 12 um lines 4 um apart over 100 um must fail, once; the same pair 6 um apart, 12 um lines 4 um
+# apart over 40 um and 3 um lines 2.5 um apart over 100 um must not
+check-topmetal2-space-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	$(call expect_failure,$(WIDE_LINE_SPACE) tests/cases/topmetal2_wide_space.txt,^FAIL TM2.bR at (50.00, 14.00): space 4.00 um over 100.00 um)
+	$(WIDE_LINE_SPACE) tests/cases/topmetal2_wide_space.txt | grep -q '^TM2.bR on 134/0: 6 wide parts, 1 places'
 
 # the spare cells' table of the integration notes, generated from the final layout
 .PHONY: spare-table
