@@ -934,12 +934,17 @@ Metal2 to Metal5. The sizes are set in flow/pdn.tcl.
      - 100 um, the first 25 um from the core edge, extended to the ring
    * - Core ring
      - TopMetal1 and TopMetal2
-     - 12 um per net, 4 um apart
-     - 6 um outside the core, so 34 um of the 40 um ring gap
+     - 12 um per net, 6 um apart
+     - 6 um outside the core, so 36 um of the 40 um ring gap
    * - SRAM stripes
      - Metal5 over each macro
      - 3.0 um
      - 20 um, the first 5 um from the macro edge
+
+The two ring lines stand 6 um apart because the kit recommends 5 um of space beside a
+TopMetal2 line wider than 5 um over a run of more than 50 um (rule TM2.bR), and the ring's
+TopMetal2 sides run 1,660 um side by side. ``make check-topmetal2-space`` measures that rule on
+the final GDS, since the kit's deck does not report such a pair.
 
 The straps were first 6 um wide. Drop and current density left a wide margin at that
 width, so they were narrowed to 3 um. Under the derated limits below, a 3 um TopMetal1

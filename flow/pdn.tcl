@@ -4,7 +4,7 @@ set strap_width 3.0
 set strap_pitch 100.0
 set strap_offset 25.0
 set ring_width 12.0
-set ring_spacing 4.0
+set ring_spacing 6.0
 set ring_offset 6.0
 set macro_stripe_width 3.0
 set macro_stripe_pitch 20.0
