@@ -57,8 +57,10 @@ proc repair_round {name arguments} {
     set before [net_state]
     remove_fillers
     global_route -start_incremental
-    # the SRAM clock trim, inside the incremental window so that its nets are rerouted with the rest
+    # clock leaves taken round a macro, and the SRAM clock trim, inside the incremental window so
+    # that their nets are rerouted with the rest
     if {$name eq "func"} {
+        uplevel #0 [list source [file join $::flow_dir clock_detours.tcl]]
         uplevel #0 [list source [file join $::flow_dir sram_trim.tcl]]
     }
     # the extracted loads can put a macro output or a long net just past its limit, and the
