@@ -943,8 +943,13 @@ Metal2 to Metal5. The sizes are set in flow/pdn.tcl.
 
 The two ring lines stand 6 um apart because the kit recommends 5 um of space beside a
 TopMetal2 line wider than 5 um over a run of more than 50 um (rule TM2.bR), and the ring's
-TopMetal2 sides run 1,660 um side by side. ``make check-topmetal2-space`` measures that rule on
-the final GDS, since the kit's deck does not report such a pair.
+TopMetal2 sides run side by side for about 1,660 um. The floorplan still builds them 4 um
+apart, as release 1.2 was placed, because the placer reads the whole grid and any change to it
+moves every cell. After the routed ECO, flow/top_grid.tcl rebuilds the grid with the final
+spacing and fails unless every supply shape below TopMetal1 and every supply port comes back
+unchanged, so only TopMetal1, TopVia2 and TopMetal2 differ from release 1.2's layout.
+``make check-topmetal2-space`` measures the rule on the final GDS, since the kit's deck does
+not report such a pair.
 
 The straps were first 6 um wide. Drop and current density left a wide margin at that
 width, so they were narrowed to 3 um. Under the derated limits below, a 3 um TopMetal1

@@ -68,7 +68,7 @@ inputs_grt = $(CTS_DEF) flow/config.mk flow/route_layers.tcl flow/async_clears.t
 settings_grt = $(FLOW_DONT_USE)
 inputs_route = $(GRT_DEF) flow/config.mk flow/route_prepare.tcl flow/async_clears.tcl $(TOOL_HOOKS)
 settings_route = $(FLOW_DONT_USE)
-inputs_eco = $(ROUTED_DEF) $(SDC_FILES) flow/eco.tcl flow/clock_detours.tcl flow/sram_trim.tcl flow/via_resistance.tcl flow/async_clears.tcl $(TOOL_HOOKS)
+inputs_eco = $(ROUTED_DEF) $(SDC_FILES) flow/eco.tcl flow/clock_detours.tcl flow/sram_trim.tcl flow/top_grid.tcl flow/pdn.tcl flow/via_resistance.tcl flow/async_clears.tcl $(TOOL_HOOKS)
 settings_eco = $(SLOW_LIBS) $(FAST_LIBS)
 inputs_final = $(ECO_DEF) flow/config.mk
 settings_final = $(FLOW_DONT_USE)
@@ -153,7 +153,8 @@ FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C
 ECO_RUN = FLOW_SLOW_LIBS="$(SLOW_LIBS)" FLOW_FAST_LIBS="$(FAST_LIBS)" FLOW_REPORTS=$(FLOW_BUILD)/eco \
           PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/config.mk)"
 
-# functional mode first, then hold in the scan capture cycle and in shift mode on its result
+# functional mode first, then hold in the scan capture cycle and in shift mode on its result, then
+# the supply grid's top metals with the ring's final spacing
 $(ECO_DEF): $(STAMPS)/eco.sha
 	mkdir -p $(FLOW_BUILD)/eco
 	$(ECO_RUN) FLOW_MODE=func FLOW_SDC=$(abspath constraints/func.sdc) FLOW_DB=$(ROUTED_ODB) \
@@ -163,8 +164,10 @@ $(ECO_DEF): $(STAMPS)/eco.sha
 	  FLOW_ECO_DB=$(FLOW_BUILD)/eco/capture.odb FLOW_ECO_DEF=$(FLOW_BUILD)/eco/capture.def \
 	  $(OPENROAD_EXE) -exit -no_init -threads 8 flow/eco.tcl > $(FLOW_BUILD)/eco_capture.log 2>&1 || { tail -30 $(FLOW_BUILD)/eco_capture.log; exit 1; }
 	$(ECO_RUN) FLOW_MODE=shift FLOW_SDC=$(abspath constraints/shift.sdc) FLOW_DB=$(FLOW_BUILD)/eco/capture.odb \
-	  FLOW_ECO_DB=$(ECO_ODB) FLOW_ECO_DEF=$@ \
+	  FLOW_ECO_DB=$(FLOW_BUILD)/eco/shift.odb FLOW_ECO_DEF=$(FLOW_BUILD)/eco/shift.def \
 	  $(OPENROAD_EXE) -exit -no_init -threads 8 flow/eco.tcl > $(FLOW_BUILD)/eco_shift.log 2>&1 || { tail -30 $(FLOW_BUILD)/eco_shift.log; exit 1; }
+	$(ECO_RUN) FLOW_DB=$(FLOW_BUILD)/eco/shift.odb FLOW_PDN=$(abspath flow/pdn.tcl) FLOW_ECO_DB=$(ECO_ODB) FLOW_ECO_DEF=$@ \
+	  $(OPENROAD_EXE) -exit -no_init -threads 8 flow/top_grid.tcl > $(FLOW_BUILD)/top_grid.log 2>&1 || { tail -30 $(FLOW_BUILD)/top_grid.log; exit 1; }
 	cp $(FLOW_BUILD)/$(DESIGN).routed.sdc $(FLOW_BUILD)/$(DESIGN).eco.sdc
 
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz

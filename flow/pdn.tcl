@@ -4,8 +4,12 @@ set strap_width 3.0
 set strap_pitch 100.0
 set strap_offset 25.0
 set ring_width 12.0
-set ring_spacing 6.0
 set ring_offset 6.0
+
+# The ring's lines end 6 um apart (the kit's TM2.bR). The floorplan builds them 4 um apart, as
+# release 1.2 was placed, because the placer reads the whole grid and any change to it moves
+# every cell; top_grid.tcl rebuilds the grid's top metals after the routed ECO.
+set ring_spacing [expr {[info exists ::env(FLOW_RING_SPACING)] ? $::env(FLOW_RING_SPACING) : 4.0}]
 set macro_stripe_width 3.0
 set macro_stripe_pitch 20.0
 set macro_stripe_offset 5.0
