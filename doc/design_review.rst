@@ -14,7 +14,9 @@ cases. RV-26 to RV-33 come from a review of release 1.2's power plan (the sectio
 and power of :doc:`specification`) by a reviewer who had only the requirements and the plan,
 and RV-34 from stuck-at trials on the new enables during the RTL change. RV-35 to RV-37 are
 faults found in release 1.2 ahead of its sign-off, by traffic with full banks, by reading the
-modes against the requirements and by reading the sign-off target.
+modes against the requirements and by reading the sign-off target. RV-38 and RV-39 were found
+in release 1.2 after its sign-off: a recommended rule of the kit that the kit's deck does not
+report, and a one-line fault of the time sorter that no bench run caught.
 
 .. list-table::
    :header-rows: 1
@@ -381,6 +383,16 @@ modes against the requirements and by reading the sign-off target.
      - ``make signoff`` ignored the sign-off command's status, so a SIGNOFF FAIL left the target passing.
      - The target fails when the command fails, and every other step still runs.
      - ``make signoff`` exit status
+   * - RV-38
+     - moderate
+     - The core ring's VDD and VSS lines on TopMetal2, 12 um wide, stood 4 um apart over 1,656 um on the south and north sides, against the kit's recommended 5 um beside a line wider than 5 um over more than 50 um (TM2.bR), at (1170.00, 342.88) and (1170.00, 2159.48). The sign-off's drc does not report it. ``make kit-drc`` left the kit's recommended rules out, and the kit's deck with them, run on the final GDS's TopMetal2, reports no marker either: it compares TopMetal2 with its own wide part under shielding, so a pair of wide lines hides itself.
+     - The ring lines stand 6 um apart. The grid's top metals are rebuilt with that spacing after the routed ECO, and the step fails unless every supply shape below TopMetal1 and every supply port is unchanged, because a change at the floorplan moved every cell: a floorplan with the new spacing gave a new placement, on which one clock leaf ran 2.6 mm round the 64x64 SRAM (474 ps of slew against 150) and a clear net's 1.26 um pin taper stood 0.28 um from a neighbour. ``make check-topmetal2-space`` measures the rule from its words without shielding on the final GDS, in the own sign-off checks, with a bad case in CI. ``make kit-drc`` still leaves the recommended rules out, since with them its tables add the 924 Pad.fR markers that the kit's pad cells and seal ring hold as shipped and still no TM2.bR.
+     - ``make check-topmetal2-space`` (2 places before, 0 after); ``make check-topmetal2-space-bad``
+   * - RV-39
+     - moderate
+     - No bench run filed a hit while a flush was draining, so a copy of the time sorter whose marker count is loaded in every cycle without a flush, rather than at the flush, passed every run: hits of the next flush interval then pass the marker and join clusters of the one before, and the marker is held while those hits' buckets are active.
+     - The sorter run has a case in which hits are filed while a commanded flush drains a 288-hit backlog, beside held clusters and with a jump while the marker is due; the case checks that the hits met the drain.
+     - bench run ``sorter``; ``make flush-count-inverted`` (the copy: 6 errors and BENCH FAIL)
 
 Surviving mutants
 -----------------

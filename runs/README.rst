@@ -341,3 +341,23 @@ flow has a record in ``records/``.
      - 0 (sign-off drc)
      - 0.783 mm2
      - :doc:`records/full-15`
+   * - full-16
+     - 8d49188
+     - the core ring respaced at the floorplan: make signoff in a clean checkout, a new placement, SIGNOFF FAIL on one clock pin's slew (474 ps), check-ndr-spacing failed
+     - +0.256
+     - 0
+     - +0.084 (worst)
+     - 0 (sign-off routing)
+     - 0 (sign-off drc)
+     - 0.784 mm2
+     - :doc:`records/full-16`
+   * - full-17
+     - 952d589
+     - release 1.2.1: the ring respaced after the routed ECO on release 1.2's layout; make signoff in a clean checkout, SIGNOFF OPEN with the tool: row alone
+     - +0.098
+     - 0
+     - +0.274 / +0.085
+     - 0 (sign-off routing)
+     - 0 (sign-off drc)
+     - 0.783 mm2
+     - :doc:`records/full-17`
