@@ -88,6 +88,19 @@ check-clock-trunk, check-port-skew, check-signal-layers, xprop and clear-nets pa
 model-jump: the old rule steps back at 3 buckets with a delay of 2 and at 4 with a delay of 3,
 the rule does not. jump-rule-old: the jump_margin case fails on the old rule.
 
+Kit DRC
+-------
+
+``make kit-drc`` ran on the GDS of the working build of bc03456, whose input checksum equals
+the GDS of this run and which ``scripts/gds_same.py`` finds the same layout (``same layout``).
+The tables ended in 1,831 s and the extra rule set (deep mode, one core) in 127 minutes, from
+17:45 to 19:53 UTC. ``make kit-drc-summary`` passes::
+
+    extra rules: 284 of 272 rules printed, 4 markers, finished after 127.4 min
+    allowed  M2.c1                       4 in RM_IHPSG13_2P_512x32_c2_bm_bist      first at (742.75, 1885.37) in RM_IHPSG13_2P_ROWDEC7
+    allowed  metal1_pin_Offgrid       2048 in RM_IHPSG13_1P_64x64_c2_bm_bist       first at (1933.57, 1777.08) in RM_IHPSG13_1P_BLDRV
+    2 reports, 2 rule and cell pairs with markers, 0 not allowed
+
 CI
 --
 
